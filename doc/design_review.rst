@@ -1,0 +1,117 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work began. Concrete cases were worked through
+it step by step (ordinary operation, limits, errors and mode changes), and its budgets were recomputed from the ASAP7
+views. Only faults shown by a failing case are kept. Rows 1 to 12 come from that review. The change to drop and release
+jobs, the single stale rule and the forced sweep slot were then reviewed in the same way, which gave rows 13 to 16.
+
+Edge numbers are those of the pipeline table in :doc:`plan`. A serious finding loses or corrupts a header, or misses
+a target. A moderate one does so only in a corner case, or leaves a size or budget wrong.
+
+Bench runs are named by their ``+test=`` argument. The Murphi models run under ``make model``, and the ``cases`` run
+plays every file in ``tests/cases/``, the models' counterexamples among them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 35 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - 1
+     - Fragment B enters at edge 5, one cycle behind its first fragment A, and searches the update queue before A's
+       insert is in it. B parks and its datagram is dropped later.
+     - serious
+     - The decision stage compares its set with the updates decided after its own search (the two requests ahead of
+       it) and redoes the hit test and victim choice. Sweep steps pass the same check.
+     - ``visibility``, ``model/fpr_pipeline.m``
+   * - 2
+     - With the update queue seen full, the requests at edges 4 to 6 still decide, and with ``res_ready`` low a result
+       at edge 7 is overwritten.
+     - serious
+     - ``req_ready`` falls by credit, so the update queue, result buffer, park-write buffer and job queue cover every
+       request in stages 4 to 7. A result buffer merges lookup results with drained fragments.
+     - ``backpressure``, ``model/fpr_pipeline.m``
+   * - 3
+     - A park decided while another queue drains cannot write its descriptor and is lost.
+     - serious
+     - A park-write buffer ahead of the port, inside the credit. A drain reads a slot that is still in the buffer from
+       there.
+     - ``parking``, ``model/fpr_pipeline.m``
+   * - 4
+     - A flood of keys hashing to one slice leaves the sweeper no idle read cycle, and the epoch then aliases.
+     - serious
+     - The sweeper can take a request slot, and the epoch advances only after complete passes.
+     - ``aging``
+   * - 5
+     - A lone fragment stops at stage 5 because no enable term keeps the root gate open. Through a synchronous reset
+       the bulk flops are never clocked.
+     - serious
+     - The enable adds the valid bits of stages 4 to 7 and of the result buffer, and the registered reset. The minimum
+       core reset covers one gated edge.
+     - ``latency`` after a long idle period, gate-level runs from random starts, ``scripts/xcheck`` (four-state
+       Icarus)
+   * - 6
+     - Unfragmented headers in every slice cost 0.7 lookups a cycle of power and evict live entries.
+     - serious
+     - Ingress carries fragments only. An unfragmented header that arrives anyway returns with its own port's PSID and
+       is never inserted.
+     - ``unfragmented``, ``idle``
+   * - 7
+     - A rule write held across a core reset meets the clearing walk on the rule table's single port.
+     - serious
+     - The core side withholds its acknowledge until both walks are done.
+     - ``resets``
+   * - 8
+     - A stale pending way with parked fragments is overwritten and its slots are never freed.
+     - moderate
+     - Its queue is dropped (now through a job, row 13).
+     - ``model/fpr_messages.m``, ``aging`` with a full set
+   * - 9
+     - A core reset right after the acknowledge rises changes the read data that the register side has sampled.
+     - moderate
+     - The read-data holding register takes no reset and is loaded only by a read.
+     - ``resets``
+   * - 10
+     - Four-fragment datagrams in reverse order give 0.67 fragments a cycle against 0.70, because each park costs two
+       port cycles.
+     - moderate
+     - None inside the fixed memory set. The specification states the 1/(2p) bound and the workload its arrival
+       order.
+     - ``workload``, ``parking`` (reverse order)
+   * - 11
+     - The top's estimate and the spine leave out the crossbar queues. A 50 um spine would be 59% full.
+     - moderate
+     - Queue depth from the workload, the top's size corrected at first synthesis to 25,000 to 31,000 cells, and a
+       spine of about 60 um.
+     - first-synthesis cell counts, placed spine utilization and congestion
+   * - 12
+     - A fragment parked from pipe 2 and released by a first fragment from pipe 0 leaves on pipe 0.
+     - moderate
+     - The descriptor holds the arrival pipe.
+     - ``parking``
+   * - 13
+     - A first fragment meets a set whose ways both hold parked fragments, and cannot be inserted until a queue has
+       been dropped.
+     - serious
+     - The evicted or reused way's queue goes into a job queue covered by the credit, and the way is overwritten in the
+       same update.
+     - ``visibility``, ``model/fpr_messages.m``, ``model/fpr_pipeline.m``
+   * - 14
+     - An entry written just before an epoch step is treated as stale on the next cycle.
+     - serious
+     - An entry is stale when ``(E - e) mod 16`` is 2 or more, and that one rule is used everywhere.
+     - ``visibility``, ``aging``, ``model/fpr_messages.m``
+   * - 15
+     - The sweeper's reserved slot meets a lone header, which then takes 11 cycles.
+     - serious
+     - The slot is forced only when the sweep window has offered no idle cycle.
+     - ``latency`` at every phase of the sweep window
+   * - 16
+     - A register-domain reset changes the request fields while the core side samples them.
+     - moderate
+     - The request-field registers take no reset and are loaded only when a request starts.
+     - ``resets``
