@@ -1,4 +1,4 @@
-// Reset synchronizer, asserted asynchronously and released on the clock.
+// Reset synchronizer: two plain flops, so that every flop of the block can be a scan flop.
 module fpr_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
@@ -9,16 +9,11 @@ module fpr_reset_sync (
   logic meta;
   logic sync;
 
-  // These two flops are the only ones with an asynchronous clear, so the reset takes hold without
-  // a clock edge.
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      meta <= 1'b0;
-      sync <= 1'b0;
-    end else begin
-      meta <= 1'b1;
-      sync <= meta;
-    end
+  // The stages are the reset source, so they take no reset. Both clocks run during a reset, so the
+  // synchronized reset is asserted two edges after the pin falls.
+  always_ff @(posedge clk) begin
+    meta <= rst_in_n;
+    sync <= meta;
   end
 
   // Test mode bypasses the flops, so the pin controls the reset during scan.

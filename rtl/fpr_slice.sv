@@ -1,6 +1,6 @@
 // Fragment table slice with its park store, sweeper and register bank.
 module fpr_slice #(
-    parameter int PUQ_DEPTH = 8
+    parameter int PUQ_DEPTH = 5
 ) (
     input  logic         clk_core,
     input  logic         rst_n,

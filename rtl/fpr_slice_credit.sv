@@ -1,6 +1,6 @@
 // Credit check behind req_ready, on the free-running clock.
 module fpr_slice_credit #(
-    parameter int PUQ_DEPTH = 8
+    parameter int PUQ_DEPTH = 5
 ) (
     input  logic       clk,
     input  logic       reset_n,
