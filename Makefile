@@ -1,0 +1,137 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE test model signoff ci-flow check-floorplan check-floorplan-top check-floorplan-bad check-place-bad
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export TMPDIR ?= /tmp
+
+OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+YOSYS := yosys -q
+BUILD := build
+
+# SOURCES
+# The file lists come from the design descriptions, or from rtl/ until those exist
+json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL_DEFAULT := $(wildcard rtl/fpr_slice*.sv rtl/fpr_park*.sv rtl/fpr_sram_2p128x64.sv \
+  rtl/fpr_sram_1p256x64.sv rtl/fpr_clock_gate.sv)
+RTL_fpr_slice := $(if $(wildcard designs/fpr_slice.json),$(call json_files,designs/fpr_slice.json),$(SLICE_RTL_DEFAULT))
+RTL_fpr_top := $(if $(wildcard design.json),$(call json_files,design.json),$(wildcard rtl/*.sv))
+SDC_fpr_slice := constraints/fpr_slice.func.sdc constraints/fpr_environment.tcl
+SDC_fpr_top := constraints/fpr_top.func.sdc constraints/fpr_environment.tcl
+VIEWS_fpr_top := $(BUILD)/fpr_slice/views/fpr_slice.lef \
+  $(foreach corner,SS TT FF,$(BUILD)/fpr_slice/views/fpr_slice_$(corner).lib)
+VIEW_STAGE ?= 3_place
+
+FLOW_LIBRARY := $(wildcard flow/lib/*.tcl)
+
+# STAMPS
+# A stamp holds the hash of its stage's inputs and is rewritten only when that hash changes, so
+# a stage reruns on a change of content and never on a new date alone.
+define stamp
+@mkdir -p $(dir $(1)) && hash=$$({ sha256sum $(2); echo '$(3)'; } | sha256sum | cut -c1-64) && \
+  if [ "$$(cat $(1) 2>/dev/null)" != "$$hash" ]; then echo "$$hash" > $(1); fi
+endef
+
+# $(call run_stage,BLOCK,STAGE,COMMAND): log, run time and failure of one tool run
+define run_stage
+@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+@echo "[$(1)] $(2)"
+@start=$$(date +%s); \
+  $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }; \
+  echo "$(2) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$(1)/stage_times.txt
+endef
+
+# BLOCK RULES
+# $(1) block, $(2) short name used in targets
+define block_rules
+$(BUILD)/$(1)/synth.stamp: FORCE
+	$$(call stamp,$$@,flow/synth.tcl flow/lib/kit.tcl flow/$(1)/setup.tcl $$(RTL_$(1)),$$(RTL_$(1)))
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.stamp
+	$$(call run_stage,$(1),1_synth,BLOCK=$(1) RTL_FILES="$$(RTL_$(1))" $$(YOSYS) -l $(BUILD)/$(1)/logs/1_synth.yosys.log -c flow/synth.tcl)
+
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/1_synth.v $$(VIEWS_$(1)) FORCE
+	$$(call stamp,$$@,flow/stages/floorplan.tcl $$(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $$(SDC_$(1)) $(BUILD)/$(1)/1_synth.v $$(VIEWS_$(1)))
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$$(call run_stage,$(1),2_floorplan,BLOCK=$(1) SDC_FILES="$$(word 1,$$(SDC_$(1)))" $$(OPENROAD) flow/stages/floorplan.tcl)
+
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/2_floorplan.odb FORCE
+	$$(call stamp,$$@,flow/stages/place.tcl $$(FLOW_LIBRARY) flow/$(1)/setup.tcl $$(SDC_$(1)) $(BUILD)/$(1)/2_floorplan.odb)
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/place.stamp
+	$$(call run_stage,$(1),3_place,BLOCK=$(1) SDC_FILES="$$(word 1,$$(SDC_$(1)))" $$(OPENROAD) flow/stages/place.tcl)
+
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/3_place.odb FORCE
+	$$(call stamp,$$@,flow/stages/cts.tcl $$(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $$(SDC_$(1)) $(BUILD)/$(1)/3_place.odb)
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call run_stage,$(1),4_cts,BLOCK=$(1) SDC_FILES="$$(word 1,$$(SDC_$(1)))" $$(OPENROAD) flow/stages/cts.tcl)
+
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/4_cts.odb FORCE
+	$$(call stamp,$$@,flow/stages/route.tcl $$(FLOW_LIBRARY) flow/$(1)/setup.tcl $$(SDC_$(1)) $(BUILD)/$(1)/4_cts.odb)
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.stamp
+	$$(call run_stage,$(1),5_route,BLOCK=$(1) SDC_FILES="$$(word 1,$$(SDC_$(1)))" $$(OPENROAD) flow/stages/route.tcl)
+
+$(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/5_route.odb FORCE
+	$$(call stamp,$$@,flow/stages/final.tcl flow/stages/gds.py $$(FLOW_LIBRARY) flow/$(1)/setup.tcl flow/$(1)/eco.tcl $$(SDC_$(1)) $(BUILD)/$(1)/5_route.odb)
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.stamp
+	$$(call run_stage,$(1),6_final,BLOCK=$(1) SDC_FILES="$$(word 1,$$(SDC_$(1)))" $$(OPENROAD) flow/stages/final.tcl)
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb
+	$$(call run_stage,$(1),6_gds,BLOCK=$(1) $$$$PYTHON_EXE flow/stages/gds.py $(BUILD)/$(1))
+
+$(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/$$(VIEW_STAGE).odb FORCE
+	$$(call stamp,$$@,flow/stages/views.tcl $$(FLOW_LIBRARY) flow/$(1)/setup.tcl $$(SDC_$(1)) $(BUILD)/$(1)/$$(VIEW_STAGE).odb,$$(VIEW_STAGE))
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.stamp
+	$$(call run_stage,$(1),views_lef,BLOCK=$(1) STAGE=$$(VIEW_STAGE) $$(OPENROAD) flow/stages/views.tcl)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
+	$$(call run_stage,$(1),views_$$*,BLOCK=$(1) STAGE=$$(VIEW_STAGE) CORNER=$$* SDC_FILES="$$(word 1,$$(SDC_$(1)))" $$(OPENROAD) flow/stages/views.tcl)
+
+$(2)-synth: $(BUILD)/$(1)/1_synth.v
+$(2)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(2)-place: $(BUILD)/$(1)/3_place.odb
+$(2)-cts: $(BUILD)/$(1)/4_cts.odb
+$(2)-route: $(BUILD)/$(1)/5_route.odb
+$(2)-final: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.gds
+$(2)-views: $(BUILD)/$(1)/views/$(1).lef $(foreach corner,SS TT FF,$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+$(2)-signoff: $(2)-final
+	signoff run signoff/$(1).toml
+.PHONY: $(2)-synth $(2)-floorplan $(2)-place $(2)-cts $(2)-route $(2)-final $(2)-views $(2)-signoff
+endef
+
+$(eval $(call block_rules,fpr_slice,slice))
+$(eval $(call block_rules,fpr_top,top))
+
+# The hand-off and the top take the slice's views from its routed database
+signoff:
+	$(MAKE) slice-final slice-views VIEW_STAGE=6_final
+	$(MAKE) slice-signoff VIEW_STAGE=6_final
+	$(MAKE) top-signoff VIEW_STAGE=6_final
+
+# CI
+# $(call check_place,SDC,LOG): the timer's warnings of constraints that match nothing count as errors
+check_place = (BLOCK=fpr_slice SDC_FILES=$(1) $(OPENROAD) flow/stages/check_place.tcl 2>&1 | tee $(2) | \
+  grep -E "^(FAIL|check_place)") && ! grep -E "WARNING STA-[0-9]+\] .*not found" $(2)
+
+ci-flow: slice-place
+	! grep -E "WARNING STA-[0-9]+\] .*not found" $(BUILD)/fpr_slice/logs/2_floorplan.log $(BUILD)/fpr_slice/logs/3_place.log
+	$(call check_place,$(word 1,$(SDC_fpr_slice)),$(BUILD)/fpr_slice/logs/check_place.log)
+	$(MAKE) check-floorplan check-floorplan-bad check-place-bad
+
+# Constraints that leave outputs free and name a missing port must fail
+check-place-bad: $(BUILD)/fpr_slice/3_place.odb
+	! { $(call check_place,tests/cases/check_place_bad.sdc,$(BUILD)/fpr_slice/logs/check_place_bad.log); }
+
+check-floorplan: $(BUILD)/fpr_slice/3_place.odb
+	BLOCK=fpr_slice SDC_FILES=$(word 1,$(SDC_fpr_slice)) SETTINGS=flow/fpr_slice/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top: $(BUILD)/fpr_top/3_place.odb
+	BLOCK=fpr_top SDC_FILES=$(word 1,$(SDC_fpr_top)) SETTINGS=flow/fpr_top/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+# A settings file with a supply layer among the signal layers and a rotated table macro must fail
+check-floorplan-bad: $(BUILD)/fpr_slice/3_place.odb
+	! BLOCK=fpr_slice SDC_FILES=$(word 1,$(SDC_fpr_slice)) SETTINGS=tests/cases/check_floorplan_bad_setup.tcl $(OPENROAD) scripts/check_floorplan.tcl
+
+model:
+	$(MAKE) -C model
+
+test:
+	.ci/test

@@ -1,0 +1,69 @@
+# DESIGN
+set design fpr_slice
+set clock_port clk_core
+set clock_period_ps 1176
+set vt_list {LVT SLVT}
+set macros {fakeregfile_128x64 fakeram_256x64}
+set hardened_blocks {}
+set inner_macros {}
+set hardened_block_parameters {}
+
+# SYNTHESIS
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 4
+set abc_driver_cell BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
+set tie_low_cell {TIELOx1_ASAP7_75t_L L}
+set port_buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# FLOORPLAN
+set utilization_target 0.52
+set table_master fakeregfile_128x64
+set park_master fakeram_256x64
+set table_pair_gap_um 8.0                ;# bank select, compare and hold buffers of one half
+set park_gap_um 8.0
+set table_pair_orientations {MY R0}
+set park_orientation R0
+set macro_halo_um 1.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance_um 25
+
+# PINS
+set pin_layers_horizontal {M4}
+set pin_layers_vertical {M5}
+set pin_width_um 0.024
+set clock_pin_offset_um 1.0
+set port_region_start 0.58              ;# share of the spine edge west of the ports
+
+# POWER GRID
+set rail_layers {M1 M2}
+set strap_layers {M5 M6}
+set supply_pin_layer M7
+set supply_pin_width_um 0.544
+set supply_pin_pitch_um 10.8
+
+# PLACEMENT
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set place_density 0.62
+set scan_enable scan_en
+set scan_chains {clk_core {0 1 2 3}}
+set asynchronous_inputs {}
+set scan_band_um 5.4
+set scan_bin_ps 20
+
+# CLOCK TREE AND REPAIR
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter_um 40
+set test_controls {scan_en test_mode}
+set setup_margin_ps 10
+set hold_margin_ps 10                   ;# a flat run reads hold inside the block a few ps worse
+
+# ROUTING AND FILL
+set routing_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

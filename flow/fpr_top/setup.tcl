@@ -1,0 +1,71 @@
+# DESIGN
+set design fpr_top
+set clock_port clk_core
+set clock_period_ps 1176
+set vt_list {LVT SLVT}
+set macros {fakeram7_256x32}
+set hardened_blocks {fpr_slice}
+set inner_macros {fakeregfile_128x64 fakeram_256x64}
+set hardened_block_parameters {PUQ_DEPTH}
+
+# SYNTHESIS
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 4
+set abc_driver_cell BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
+set tie_low_cell {TIELOx1_ASAP7_75t_L L}
+set port_buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# FLOORPLAN
+set slice_master fpr_slice
+set slice_orientations {R0 MY MX R180}
+set spine_height_um 60.0
+set channel_width_um 11.9               ;# the specification's 12 less the macro placer's track snap
+set core_margin_um 2.16
+set rule_master fakeram7_256x32
+set rule_pair_orientations {MY R0}
+set rule_pair_gap_um 8.0
+set rule_offset_um 20.0
+set macro_halo_um 1.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance_um 25
+
+# PINS
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M3 M5}
+set pin_width_um 0.024
+set clock_pins {clk_core rst_core_n clk_reg rst_reg_n}
+
+# POWER GRID
+set rail_layers {M1 M2}
+set strap_layers {M5 M6}
+set power_layers {M8 M9}
+set supply_pin_layer M9
+set power_strap_width_um 1.6
+set power_strap_pitch_um 21.6
+
+# PLACEMENT
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set place_density 0.62
+set scan_enable scan_en
+set scan_chains {clk_core {16 17 18 19 20 21 22} clk_reg {23}}
+set asynchronous_inputs {rst_core_n rst_reg_n}
+set scan_band_um 5.4
+set scan_bin_ps 20
+
+# CLOCK TREE AND REPAIR
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter_um 40
+set test_controls {scan_en test_mode}
+set setup_margin_ps 10
+set hold_margin_ps 10
+
+# ROUTING AND FILL
+set routing_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

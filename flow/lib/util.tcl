@@ -1,0 +1,130 @@
+proc read_kit_lefs {} {
+  global vt_list macros hardened_blocks
+  foreach lef [kit_lefs $vt_list] {
+    read_lef $lef
+  }
+  foreach macro $macros {
+    read_lef [macro_lef $macro]
+  }
+  foreach module $hardened_blocks {
+    read_lef build/$module/views/$module.lef
+  }
+}
+
+proc read_kit_liberty {corners} {
+  global vt_list macros hardened_blocks
+  # The kit's Liberty has timing groups on output ports, which the timer ignores
+  suppress_message STA 1212
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library [kit_liberty $corner $vt_list] {
+      read_liberty -corner $corner $library
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner [macro_liberty $macro]
+    }
+    foreach module $hardened_blocks {
+      read_liberty -corner $corner build/$module/views/${module}_$corner.lib
+    }
+  }
+}
+
+# Database of the previous stage, with views, constraints and the wire model
+proc load_stage {stage corners} {
+  global out_dir
+  read_db $out_dir/$stage.odb
+  set ::clock_tree_built [expr {$stage in {4_cts 5_route 6_final}}]
+  read_kit_liberty $corners
+  read_constraints
+  apply_routing_settings
+}
+
+proc read_constraints {} {
+  foreach sdc $::env(SDC_FILES) {
+    read_sdc $sdc
+  }
+}
+
+proc apply_routing_settings {} {
+  global signal_layers clock_layers dont_use_cells
+  source [kit_dir]/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  set_dont_use $dont_use_cells
+}
+
+proc write_stage {stage} {
+  global out_dir
+  write_db $out_dir/$stage.odb.tmp
+  file rename -force $out_dir/$stage.odb.tmp $out_dir/$stage.odb
+}
+
+proc micron {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {micron} {
+  return [expr {round($micron * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc instances_of_master {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -dictionary -command compare_instance_names $found]
+}
+
+proc compare_instance_names {first second} {
+  return [string compare -nocase [$first getName] [$second getName]]
+}
+
+proc master_area_um2 {master} {
+  return [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+
+# Standard cells (taps included, fill and decap excluded) and macros, in um2
+proc cell_areas {} {
+  set cells 0.0
+  set blocks 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set type [$master getType]
+    if {[$master isBlock]} {
+      set blocks [expr {$blocks + [master_area_um2 $master]}]
+    } elseif {$type ne "CORE_SPACER" && ![string match DECAP* [$master getName]] && ![string match FILL* [$master getName]]} {
+      set cells [expr {$cells + [master_area_um2 $master]}]
+    }
+  }
+  return [list $cells $blocks]
+}
+
+proc core_area_um2 {} {
+  set core [[ord::get_db_block] getCoreArea]
+  return [expr {[micron [$core dx]] * [micron [$core dy]]}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Slack (the timer works in seconds), utilization and cell counts of a stage
+proc report_stage {stage} {
+  global out_dir
+  lassign [cell_areas] cells blocks
+  set utilization [expr {100.0 * ($cells + $blocks) / [core_area_um2]}]
+  set report [open $out_dir/reports/$stage.txt w]
+  puts $report [format "instances        %d" [llength [[ord::get_db_block] getInsts]]]
+  puts $report [format "cell_area_um2    %.1f" $cells]
+  puts $report [format "macro_area_um2   %.1f" $blocks]
+  puts $report [format "core_area_um2    %.1f" [core_area_um2]]
+  puts $report [format "utilization_pct  %.2f" $utilization]
+  puts $report [format "setup_wns_ps     %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+  puts $report [format "setup_tns_ps     %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+  close $report
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    -digits 1 > $out_dir/reports/${stage}_paths.txt
+  puts [exec cat $out_dir/reports/$stage.txt]
+}

@@ -1,0 +1,39 @@
+source flow/lib/kit.tcl
+source flow/lib/util.tcl
+source flow/lib/scan.tcl
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+set out_dir build/$block_name
+set_thread_count 4
+
+load_stage 3_place {SS FF}
+estimate_parasitics -placement
+
+# CLOCK TREE
+source flow/$block_name/clock.tcl
+
+# Port budgets count from the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# SCAN ORDER
+reorder_scan_chains $scan_chains $asynchronous_inputs $scan_band_um $scan_bin_ps $out_dir/reports/scan_order.txt
+estimate_parasitics -placement
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+# The test controls are left free for hold, so that the shift paths through SI get their repair too
+unset_case_analysis [get_ports $test_controls]
+repair_timing -hold -hold_margin $hold_margin_ps
+set_case_analysis 0 [get_ports $test_controls]
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage 4_cts
+report_clock_skew > $out_dir/reports/4_cts_skew.txt
+write_stage 4_cts

@@ -1,0 +1,21 @@
+source flow/lib/kit.tcl
+source flow/lib/util.tcl
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+set out_dir build/$block_name
+set_thread_count 4
+
+load_stage 5_route {SS FF}
+source flow/$block_name/eco.tcl
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# PARASITICS AND REPORTS
+extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
+report_stage 6_final
+write_stage 6_final
+write_verilog -remove_cells $fill_cells $out_dir/6_final.v
+write_def $out_dir/6_final.def

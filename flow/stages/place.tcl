@@ -1,0 +1,34 @@
+source flow/lib/kit.tcl
+source flow/lib/util.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+set block_name $::env(BLOCK)
+source flow/$block_name/setup.tcl
+set out_dir build/$block_name
+set_thread_count 4
+
+load_stage 2_floorplan {SS}
+
+# GLOBAL PLACEMENT
+global_placement -skip_io -density $place_density
+place_planned_pins
+global_placement -timing_driven -density $place_density
+
+# SCAN CHAINS
+stitch_scan_chains $scan_chains $asynchronous_inputs $scan_band_um $out_dir/reports/scan_chains.txt
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_stage 3_place
+write_stage 3_place
