@@ -120,8 +120,8 @@ P is the pipe number, 0 to 3.
      -
      - scan chain outputs
 
-Scan chain bits 4s+c (s = 0 to 3, c = 0 to 3) are chain c of slice s. Bits 16 to 22 are the top's own ``clk_core``
-chains and bit 23 is the top's ``clk_reg`` chain.
+Scan chain bits 4s+c (s = 0 to 3, c = 0 to 3) are chain c of slice s, wired straight to the slice's own scan ports.
+Bits 16 to 22 are the top's own ``clk_core`` chains and bit 23 is the top's ``clk_reg`` chain.
 
 Header layouts
 --------------
@@ -312,8 +312,9 @@ meaning an invalid or stale way and way 0 taken when both ways qualify:
      - none
      - UNFRAGMENTED or NO_RULE
 
-When a free way that is taken holds a stale pending entry, that entry's queue is dropped with DROP_AGED. The
-fragment or register access that wrote an entry never sees the entry's own old data.
+When a free way that is taken holds a stale pending entry, that entry's queue is dropped with DROP_AGED. A park
+onto an existing pending entry changes only its queue head and keeps its stored epoch, so a pending datagram lives
+one to two epoch periods from the park that created its entry.
 
 Park store and queues
 ---------------------
@@ -334,12 +335,17 @@ finds, dropping a pending way's queue with DROP_AGED. A visit uses a cycle in wh
 its window of SWEEP_INTERVAL cycles has offered no such cycle by its last cycle, the slice holds ``req_ready`` low for
 one cycle to make one. A lone header in an otherwise idle slice therefore never waits for the sweeper. After
 EPOCH_PASSES complete passes over the 256 sets, E increments modulo 16. Every entry is visited between two epoch
-steps, so the 4-bit epoch cannot alias, and an epoch period is 256 x SWEEP_INTERVAL x EPOCH_PASSES cycles.
+steps, so the 4-bit epoch cannot alias. Visits go on while the slice is back-pressured, so an epoch period is
+256 x SWEEP_INTERVAL x EPOCH_PASSES cycles. Only a job queue that stays full for a whole window loses that window's
+visit, and the period then grows by one window. A write of SWEEP_INTERVAL or EPOCH_PASSES applies from the next
+window or pass.
 
 Throughput and latency
 ----------------------
 
-Each pipe accepts at most one header a cycle, and each slice decides at most one header a cycle. A header that meets
+Each pipe accepts at most one header a cycle, and each slice decides at most one header a cycle. On egress,
+``egrP_valid`` and ``egrP_hdr`` stay unchanged while ``egrP_valid`` is high and ``egrP_ready`` is low. An idle pipe
+holds ``ingP_ready`` high, so a lone header is accepted in the cycle it is offered. A header that meets
 no contention (every queue on its path empty, no drain or sweep slot on its slice, no register access, egress ready) is
 accepted at edge 0 and presented on egress with ``egrP_valid`` high from edge 9, so that it transfers at edge 10. The
 block never holds a header back by more than these ten stages when nothing competes with it.
@@ -359,7 +365,8 @@ Ordering
    * - headers of different pipes
      - order is free
    * - a first fragment and the fragments it releases
-     - the first fragment leaves first; the order among the released fragments is free
+     - the first fragment leaves its slice first, and first on egress among those of one pipe; the order among
+       the released fragments is free
    * - two fragments of one datagram in consecutive cycles
      - the second is decided against the first's table update
    * - two first fragments of one datagram back to back
@@ -375,9 +382,10 @@ Ordering
    * - a sweep visit and a lookup of one set
      - decided in slice order; the sweep removes only what a lookup already treats as stale
    * - a rule write and a header on any pipe
-     - the write takes every pipe's rule-table port for one cycle and holds ingress back meanwhile. A header whose
-       rule is read after that cycle sees the new word, so every header accepted after ``reg_ack`` rises for the
-       write sees it. Which earlier headers see it is free
+     - ingress is held back on every pipe (``ingP_ready`` low) until the input stages are empty, which takes a
+       few cycles, and the access then takes every rule-table port for one cycle. A header whose rule is read after
+       that cycle sees the new word, so every header accepted after ``reg_ack`` rises for the write sees it. Which
+       earlier headers see it is free. A rule read holds ingress back the same way
    * - a register access and the clearing walks
      - the access waits until both walks are done
    * - a slice register write and traffic
@@ -389,7 +397,8 @@ Register port
 The register port is a four-phase handshake on ``clk_reg``. The requester drives ``reg_we``, ``reg_addr`` and
 ``reg_wdata``, raises ``reg_req`` and holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req``, and
 ``reg_ack`` falls after that. A new request may start once ``reg_ack`` is low. For a read, ``reg_rdata`` is valid
-while ``reg_ack`` is high. No register has a read side effect, so a repeated access is harmless. An address with no
+while ``reg_ack`` is high. The read data is held in a register that only a read loads, so ``reg_rdata`` keeps the
+last read's data through register writes and through a core reset. No register has a read side effect, so a repeated access is harmless. An address with no
 register reads 0 and ignores writes.
 
 Register map

@@ -181,8 +181,8 @@ Choices the models fix
 
 The specification leaves these open, and both models and the testbench cases assume them.
 
-- A park rewrites its pending entry, so it sets the stored epoch to E. A pending datagram lives one to two epoch
-  periods from its last park.
+- A park changes only the queue head of its pending entry and keeps the stored epoch, so a pending datagram lives
+  one to two epoch periods from the park that created the entry.
 - A new park becomes the head of its queue, and the fragment that created the pending entry carries the last bit.
 - A release job carries the key and PSID of the first fragment that created it. The drain never reads them back from
   the entry, which may already hold another datagram.

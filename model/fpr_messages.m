@@ -276,8 +276,6 @@ begin
       cover "second park on one queue" true;
       Allocate(slot, f, table[match].head);
       table[match].head := slot;
-      table[match].age := 0;
-      quiet[f.datagram] := 0;
     end;
 
   elsif free = WAY_COUNT then

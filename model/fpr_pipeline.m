@@ -365,7 +365,6 @@ begin
       update.write[match] := true;
       update.entry[match] := view[match];
       update.entry[match].head := slot;
-      update.entry[match].age := 0;
     end;
 
   elsif free = WAY_COUNT then
