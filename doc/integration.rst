@@ -81,8 +81,8 @@ Both clocks must run whenever either reset is asserted.
 Resets
 ------
 
-``rst_core_n`` and ``rst_reg_n`` are active low. They may be asserted asynchronously and are released synchronously
-inside the block. Their minimum low times are given in :doc:`interface` as 16 ``clk_core`` cycles and 4 ``clk_reg``
+``rst_core_n`` and ``rst_reg_n`` are active low. They may be asserted asynchronously to the clocks, and both edges
+take effect through two-flop synchronizers inside the block, so both clocks must run during a reset. Their minimum low times are given in :doc:`interface` as 16 ``clk_core`` cycles and 4 ``clk_reg``
 cycles for each reset. At the nominal clocks the ``clk_reg`` term binds, so each reset must stay low for at least
 40 ns.
 

@@ -232,14 +232,22 @@ Pending-update queue and the decision recheck
 ---------------------------------------------
 
 The pending-update queue (PUQ) holds table updates between the decision stage and the write ports. It has
-``PUQ_DEPTH`` entries (default 8, 4 to 16 accepted).
+``PUQ_DEPTH`` entries (planned at 8, 4 to 16 accepted, set to 5 below).
 
 - Every lookup searches the queue between edges 4 and 5, in parallel with the macro access. The newest match for the
   set and way replaces the macro's read data. The match flags and the matching data are registered at edge 5, so only a
   mux stands in front of the compare.
 - The search also covers an update that is being written in the same cycle as the read.
-- Updates are written straight through when the write port is free, so the queue fills only while the port is busy
-  (the clearing walk, sweep invalidations, bursts of updates).
+- Updates are written straight through when the write port is free, so the queue fills only while the port is busy.
+
+Each decision writes one set of one bank in its own cycle, and a sweep visit writes in the decision slot that it took,
+so the write port is busy only during the clearing walk, when nothing is admitted. The pipeline model proves as an
+invariant that the queue never holds more than one entry in operation. ``PUQ_DEPTH`` therefore does not set how many
+back-to-back updates a slice absorbs, as first planned; it acts only through its credit term below, which needs five
+entries for one request a cycle. With ``PUQ_DEPTH`` at 4 the slice takes three requests in four cycles and the workload
+falls to 2.13 Gfps; at 5 and at 8 it gives 2.44 Gfps. We set it to 5, which brings the slice nearest the planned
+22,000 cells (24,144 at the first synthesis with 5, about 800 more with 8). Entries beyond the first are unreachable,
+so mutants in them survive every test; the design review table lists them.
 
 A lookup searches the queue before the two requests ahead of it have been decided. The decision stage (edge 7)
 therefore compares its set with the updates decided after its own search, which are those of the two requests ahead
@@ -346,7 +354,8 @@ Each source also has a small buffer ahead of the arbiter, which holds a header t
 - The steering crossbar routes each pipe's request to the slice that its hash names.
 - The return crossbar routes each slice's results to the pipe that the fragment arrived on.
 
-The queue depth is chosen from the workload's measured throughput.
+The steering queue holds four entries behind its output register and the return queue two, the smallest depths at
+which the workload meets its throughput goal (see `Top size`_).
 
 Register crossing and resets
 ----------------------------
@@ -361,11 +370,13 @@ level to return to idle before it starts again.
   change the data under an acknowledge that the register side has already sampled.
 - The core side withholds its acknowledge until both clearing walks are done, so a write held across a core reset is
   neither lost nor overwritten by the walk.
-- A rule write takes all four rule-table ports for one cycle and holds ingress back on every pipe meanwhile.
+- A rule access holds ingress back on every pipe until the input stages are empty, a few cycles, and then takes all
+  four rule-table ports for one cycle.
 
-``rst_core_n`` and ``rst_reg_n`` are asserted asynchronously at the pins and released through ``fpr_reset_sync`` (two
-flops) in their own domains. Every flop then takes a synchronous reset, because the ASAP7 scan flops have no
-asynchronous reset. The slice takes the synchronized core reset as ``rst_n`` and registers it again at its clock root.
+``rst_core_n`` and ``rst_reg_n`` may be asserted at any time, asynchronously to the clocks, and pass through
+``fpr_reset_sync`` (two plain flops) in their own domains, so both assertion and release take effect two edges later.
+Both clocks must therefore run during a reset. Every flop, the synchronizers included, is then a scan flop with a
+synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. The slice takes the synchronized core reset as ``rst_n`` and registers it again at its clock root.
 In test mode the synchronizers are bypassed. The effect of each reset and the minimum lengths are given in
 :doc:`interface`.
 
@@ -633,8 +644,13 @@ counting its share of the crossbar muxes and enables, its first synthesis is exp
 correct the planned size then, and neither pad nor cut function to meet a figure. With four slices at about 22,000
 cells, the block comes to about 113,000 to 119,000 cells and 40 macros.
 
-``PUQ_DEPTH`` is set within 4 to 16 to bring the slice nearest 22,000 cells, provided that the workload still meets
-its throughput with the credit reserve.
+The first synthesis, with the steering queue at four entries and the return queue at two, gave 44,886 cells for the
+top's own logic (11,840 flops), against this estimate of 25,000 to 31,000. The queue depths are what the workload
+needs: with both at two it reached 2.27 Gfps, with 3 and 3 it reached 2.35, and with 4 and 2 it reaches 2.41 to 2.45
+over four seeds, against the goal of 2.38. The crossbars' source buffers (four entries a pipe ahead of the steering
+arbiter, one a slice ahead of the return arbiter, which the registered ``res_ready`` needs) make up most of the
+difference. The slice came to 24,144 cells with ``PUQ_DEPTH`` at 5, so the block is about 142,000 cells and 40
+macros. Both counts are Yosys's, mapped to the ASAP7 cells before scan and repair.
 
 Protocol models
 ---------------
@@ -659,8 +675,6 @@ Open items
 
 These figures are measured and entered from runs:
 
-- first-synthesis cell counts of the slice and of the top
-- ``PUQ_DEPTH`` and the crossbar queue depth, chosen from the workload's throughput
 - the outline of the slice and the die at RTL freeze
 - the spine's placed utilization and congestion
 - read-cycle slack on the routed slice, and the macros' clock arrival for hold
