@@ -246,7 +246,7 @@ invariant that the queue never holds more than one entry in operation. ``PUQ_DEP
 back-to-back updates a slice absorbs, as first planned; it acts only through its credit term below, which needs five
 entries for one request a cycle. With ``PUQ_DEPTH`` at 4 the slice takes three requests in four cycles and the workload
 falls to 2.13 Gfps; at 5 and at 8 it gives 2.44 Gfps. We set it to 5, which brings the slice nearest the planned
-22,000 cells (24,144 at the first synthesis with 5, about 800 more with 8). Entries beyond the first are unreachable,
+22,000 cells (22,091 after synthesis with 5, against 24,144 with 8). Entries beyond the first are unreachable,
 so mutants in them survive every test; the design review table lists them.
 
 A lookup searches the queue before the two requests ahead of it have been decided. The decision stage (edge 7)
@@ -649,7 +649,7 @@ top's own logic (11,840 flops), against this estimate of 25,000 to 31,000. The q
 needs: with both at two it reached 2.27 Gfps, with 3 and 3 it reached 2.35, and with 4 and 2 it reaches 2.41 to 2.45
 over four seeds, against the goal of 2.38. The crossbars' source buffers (four entries a pipe ahead of the steering
 arbiter, one a slice ahead of the return arbiter, which the registered ``res_ready`` needs) make up most of the
-difference. The slice came to 24,144 cells with ``PUQ_DEPTH`` at 5, so the block is about 142,000 cells and 40
+difference. The slice came to 22,091 cells with ``PUQ_DEPTH`` at 5, so the block is about 133,000 cells and 40
 macros. Both counts are Yosys's, mapped to the ASAP7 cells before scan and repair.
 
 Protocol models

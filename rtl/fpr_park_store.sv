@@ -61,6 +61,8 @@ module fpr_park_store (
   logic [BUFFER_DEPTH-1:0] buffer_live;
   logic [7:0]              buffer_slot       [0:BUFFER_DEPTH-1];
   logic [56:0]             buffer_descriptor [0:BUFFER_DEPTH-1];
+  logic [7:0]              head_slot;
+  logic [56:0]             head_descriptor;
   logic [2:0]              buffer_head;
   logic [2:0]              buffer_tail;
   logic                    buffer_pop;
@@ -102,11 +104,25 @@ module fpr_park_store (
     end
   end
 
-  // Used only under buffer_live, so no reset.
+  // Used only under buffer_live, so no reset. The entries are decoded one by one, so that
+  // synthesis builds exactly BUFFER_DEPTH of them and no memory rounded up to a power of two.
   always_ff @(posedge clk) begin
-    if (park_valid) begin
-      buffer_slot[buffer_tail] <= free_slot;
-      buffer_descriptor[buffer_tail] <= park_descriptor;
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      if (park_valid && buffer_tail == 3'(i)) begin
+        buffer_slot[i] <= free_slot;
+        buffer_descriptor[i] <= park_descriptor;
+      end
+    end
+  end
+
+  always_comb begin
+    head_slot = '0;
+    head_descriptor = '0;
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      if (buffer_head == 3'(i)) begin
+        head_slot = buffer_slot[i];
+        head_descriptor = buffer_descriptor[i];
+      end
     end
   end
 
@@ -118,14 +134,14 @@ module fpr_park_store (
 
   assign port_write = buffer_pop && buffer_live[buffer_head];
   assign port_enable = drain_read || port_write;
-  assign port_address = drain_read ? drain_read_slot : buffer_slot[buffer_head];
+  assign port_address = drain_read ? drain_read_slot : head_slot;
 
   fpr_sram_1p256x64 u_sram (
       .clk         (clk),
       .enable      (port_enable),
       .write_enable(port_write),
       .address     (port_address),
-      .write_data  ({7'd0, buffer_descriptor[buffer_head]}),
+      .write_data  ({7'd0, head_descriptor}),
       .read_data   (port_read_data)
   );
 

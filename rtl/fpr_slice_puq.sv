@@ -22,13 +22,13 @@ module fpr_slice_puq #(
   localparam int INDEX_BITS = DEPTH > 8 ? 4 : DEPTH > 4 ? 3 : 2;
   localparam logic [INDEX_BITS-1:0] LAST = INDEX_BITS'(DEPTH - 1);
 
-  logic [DEPTH-1:0]      entry_valid;
-  logic [7:0]            entry_set    [0:DEPTH-1];
-  logic [1:0]            entry_mask   [0:DEPTH-1];
-  logic [1:0]            entry_newest [0:DEPTH-1];   // newest update of its set for each way
-  logic [118:0]          entry_data   [0:DEPTH-1];
-  logic [INDEX_BITS-1:0] head;
-  logic [INDEX_BITS-1:0] tail;
+  logic [DEPTH-1:0]              entry_valid;
+  logic [7:0]                    entry_set    [0:DEPTH-1];
+  logic [1:0]                    entry_mask   [0:DEPTH-1];
+  logic [1:0]                    entry_newest [0:DEPTH-1];   // newest update of its set for each way
+  logic [118:0]                  entry_data   [0:DEPTH-1];
+  logic [INDEX_BITS-1:0]         head;
+  logic [INDEX_BITS-1:0]         tail;
 
   // SEARCH
   // Every entry stays searchable up to and including the cycle in which it is
@@ -47,10 +47,22 @@ module fpr_slice_puq #(
   end
 
   // WRITE PORT
+  // Storage is decoded entry by entry, so that synthesis builds exactly DEPTH entries and no
+  // memory rounded up to a power of two.
   assign write_valid = count != 5'd0 && !write_busy;
-  assign write_set = entry_set[head];
-  assign write_mask = entry_mask[head];
-  assign write_entry = entry_data[head];
+
+  always_comb begin
+    write_set = '0;
+    write_mask = '0;
+    write_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (head == INDEX_BITS'(i)) begin
+        write_set = entry_set[i];
+        write_mask = entry_mask[i];
+        write_entry = entry_data[i];
+      end
+    end
+  end
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -76,14 +88,14 @@ module fpr_slice_puq #(
   // Data fields are used only under entry_valid, so they take no reset.
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (push_valid && entry_valid[i] && entry_set[i] == push_set)
+      if (push_valid && tail == INDEX_BITS'(i)) begin
+        entry_set[i] <= push_set;
+        entry_mask[i] <= push_mask;
+        entry_newest[i] <= push_mask;
+        entry_data[i] <= push_entry;
+      end else if (push_valid && entry_valid[i] && entry_set[i] == push_set) begin
         entry_newest[i] <= entry_newest[i] & ~push_mask;
-    end
-    if (push_valid) begin
-      entry_set[tail] <= push_set;
-      entry_mask[tail] <= push_mask;
-      entry_newest[tail] <= push_mask;
-      entry_data[tail] <= push_entry;
+      end
     end
   end
 
