@@ -114,4 +114,15 @@ plays every file in ``tests/cases/``, the models' counterexamples among them.
      - A register-domain reset changes the request fields while the core side samples them.
      - moderate
      - The request-field registers take no reset and are loaded only when a request starts.
-     - ``resets``
+     - ``resets`` (a register reset at every core-cycle offset of a transfer); zero-delay simulation cannot show the
+       partly cleared capture itself, so the fields' structure is held by the ``qualified`` crossing entries of the
+       top's sign-off configuration
+
+Results
+-------
+
+Every run named above passes on the RTL of the commit that the README names, and both Murphi models pass, with the
+variant without the decision-stage recheck failing as expected. The four-state check passes and fails on its broken
+copy. Mutants that survive every run are listed in ``signoff/pending`` with their count. Two of them lie in the
+update-queue entries beyond the first, which the pipeline model shows are never occupied, so no test can reach them.
+The crossing check on the routed top has not been run yet.

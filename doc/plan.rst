@@ -246,7 +246,7 @@ invariant that the queue never holds more than one entry in operation. ``PUQ_DEP
 back-to-back updates a slice absorbs, as first planned; it acts only through its credit term below, which needs five
 entries for one request a cycle. With ``PUQ_DEPTH`` at 4 the slice takes three requests in four cycles and the workload
 falls to 2.13 Gfps; at 5 and at 8 it gives 2.44 Gfps. We set it to 5, which brings the slice nearest the planned
-22,000 cells (22,091 after synthesis with 5, against 24,144 with 8). Entries beyond the first are unreachable,
+22,000 cells (22,091 after synthesis with 5 once each entry is decoded on its own; see the run records). Entries beyond the first are unreachable,
 so mutants in them survive every test; the design review table lists them.
 
 A lookup searches the queue before the two requests ahead of it have been decided. The decision stage (edge 7)

@@ -1,0 +1,107 @@
+Runs
+====
+
+Every run is at full size, at 1.176 ns, at the SS corner with 5% OCV on cells and nets, 10% on the typical-only
+macros and 35 ps of setup uncertainty, on 4 threads. Slack is in ps, areas are standard-cell areas in um2 (macros
+excluded), and utilization counts cells, taps and macros over the core. "RTL" names the commit whose sources the run
+synthesized. Hold is reported once the clock tree exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - RTL
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area
+     - utilization
+   * - 1
+     - slice
+     - first complete RTL, before ecf1bd2
+     - detailed placement
+     - -31.3
+     - -88.7
+     -
+     -
+     -
+     - 3,876
+     - 51.6%
+   * - 2
+     - slice
+     - ecf1bd2 (PUQ_DEPTH 8)
+     - detailed placement
+     - +93.8
+     - 0
+     -
+     -
+     -
+     - 3,802
+     - 51.9%
+   * - 2
+     - slice
+     - ecf1bd2
+     - clock tree, hold repaired
+     - +8.4
+     - 0
+     - +10
+     -
+     -
+     - 4,308
+     - 55.8%
+   * - 2
+     - slice
+     - ecf1bd2
+     - detailed route
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     -
+   * - 3
+     - top
+     - 3a384d0 (queues 4 and 2)
+     - detailed placement
+     - +74.4
+     - 0
+     -
+     -
+     -
+     - 7,634
+     - 87.0%
+   * - 3
+     - top
+     - 3a384d0
+     - clock tree, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
+The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
+from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
+
+Records
+-------
+
+.. toctree::
+
+   slice_first_placement
+   queue_depths
+   slice_tree_scan_order
+   top_first_placement
+   slice_first_route
+   slice_storage_decode
+
+The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` are drawn by ``scripts/picture.py`` from the DEF of
+runs 2 and 3 after placement. ``fpr_slice_place_worst_path.txt`` and ``fpr_top_place_worst_path.txt`` are the first
+path of each level's placement timing report, copied unchanged.

@@ -1,0 +1,79 @@
+# Glomma-FPR: fragment port-recovery block
+
+The fragment port-recovery block of a MAP border relay learns each IPv4 datagram's PSID from its first fragment and
+applies it to the non-first fragments, which carry no ports. It serves four 400GbE header pipes at 850 MHz on ASAP7:
+per-pipe ingress with a CRC-16 hash and a rule-table read, a 4x4 steering crossbar, four identical hardened slices
+(each a 2-way, 512-entry fragment table rebanked onto eight 128x64 two-port macros, a 256-entry park store and a
+sweeper), a 4x4 return crossbar and a register port on its own 100 MHz clock.
+
+![Top level after placement: four slices around the spine, rule tables at its west end](runs/fpr_top_place.png)
+
+The picture is run 3 of [runs/runs.rst](runs/runs.rst) after placement, with the slices drawn as their abstracts.
+
+## Targets and results
+
+Figures come from commit 3c0c506 and earlier runs as named; none is signed off.
+
+| target (the specification's) | result | from |
+|---|---|---|
+| throughput at least 2.38 G fragments/s | 2.409 to 2.447 Gfps | bench run `workload`, RTL of 3c0c506 |
+| header to PSID at most 10 cycles | 10 cycles | bench run `latency`, RTL |
+| clk_core 1.176 ns at SS with OCV, slice | +93.8 ps placed, +8.4 ps after the tree | runs 2 (RTL ecf1bd2) |
+| clk_core 1.176 ns at SS with OCV, top | +74.4 ps placed, against placed slice views (estimate) | run 3 |
+| table read cycle without an added cycle | met at placement, no added stage | run 2 |
+| slice utilization 52% | 51.9% placed, 55.8% after the tree | run 2 |
+| channels between slices at most 12 um | 11.9 um | run 3 |
+| SLVT at most 32% of cells | not measured on a final netlist yet | |
+| static IR drop within 3% (1% slice, 2% top) | not run | |
+| idle power at most 15% of full load | not run | |
+| hold at FF, uncertainty 8 ps | slice tree stage met with about 10 ps; sign-off corners not run | run 2 |
+
+## What is closed and what is open
+
+Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the design review table, both Murphi
+models, the RTL and its self-checking testbench (twelve runs passing), `PUQ_DEPTH` (5) and the crossbar depths set
+from the workload, both levels synthesized and placed at 850 MHz within 5% of the period, the slice routed once
+without violations, and CI.
+
+Open, each listed in `signoff/pending` where it is a sign-off item:
+- Mutants: 23 of 30 (slice) and 24 of 30 (top) caught against 26; some survivors sit in logic that no input reaches.
+- The routed slice on the current RTL, its views, and the top's clock tree, routing and GDS.
+- A whole sign-off run of each level, and the project's own scripts for flat timing, SLVT share, skew and insertion
+  delay, utilization and channels on the routed design, idle-to-full power and clock-path slew.
+- The scan-shift simulation through every chain.
+- The outline is not frozen; RTL freeze has not been declared.
+
+## Layout of the repository
+
+| path | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
+| sim/ | behavioural macro models written against the LEF pins, and the clock-gate model for Icarus |
+| tb/ | the testbench, its reference model and the four-state check's bench |
+| model/ | the Murphi protocol models (`make model`) |
+| constraints/ | SDC by level and mode (func, shift) |
+| flow/ | the Tcl flow: a small library, one stage script each, and setup, floorplan, clock and ECO files per block |
+| signoff/ | sign-off configurations, the locked limits and the pending list |
+| scripts/ | the project's own checks and the layout picture |
+| doc/ | specification, interface, protocol models, design review, integration notes |
+| runs/ | the table of runs and a record of each run that decided something |
+| tests/cases/ | bench cases and the bad inputs of the project's own checks |
+
+## Tools
+
+The project needs these tools on PATH, as the machine provides them: `signoff` (the sign-off command), `yosys` with
+`read_slang`, `openroad`, `verilator`, `iverilog`, `klayout`, GNU make, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`:
+
+    make test
+
+It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state check and its failing copy,
+the slice flow through placement with the floorplan and scan checks, and `signoff run --early` on the placed slice
+and the synthesized top. It takes about 7 minutes on 15 cores.
+
+Other targets: `make slice-place`, `make slice-final`, `make top-place`, `make signoff` (every level to GDS and a
+whole sign-off run; hours), `make model`. Build outputs go to `build/`.
