@@ -135,3 +135,21 @@ model:
 
 test:
 	.ci/test
+
+# PROJECT CHECKS
+# Scan shift through every chain, the SLVT share and the four-state run, each with the bad input that it must reject
+.PHONY: scan-shift scan-shift-top scan-shift-selftest slvt-share slvt-share-selftest xcheck xcheck-selftest
+scan-shift:
+	scripts/scan_shift fpr_slice
+scan-shift-top:
+	scripts/scan_shift fpr_top
+scan-shift-selftest:
+	scripts/scan_shift --selftest
+slvt-share:
+	scripts/slvt_share build/fpr_top/$(VIEW_STAGE).odb build/fpr_slice/$(VIEW_STAGE).odb
+slvt-share-selftest:
+	scripts/slvt_share --selftest
+xcheck:
+	scripts/xcheck
+xcheck-selftest:
+	scripts/xcheck-selftest
