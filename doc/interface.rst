@@ -398,7 +398,8 @@ The register port is a four-phase handshake on ``clk_reg``. The requester drives
 ``reg_wdata``, raises ``reg_req`` and holds all four until it sees ``reg_ack`` high. It then lowers ``reg_req``, and
 ``reg_ack`` falls after that. A new request may start once ``reg_ack`` is low. For a read, ``reg_rdata`` is valid
 while ``reg_ack`` is high. The read data is held in a register that only a read loads, so ``reg_rdata`` keeps the
-last read's data through register writes and through a core reset. No register has a read side effect, so a repeated access is harmless. An address with no
+last read's data through register writes and through a core reset. After a register reset its value is undefined
+until the next read completes. No register has a read side effect, so a repeated access is harmless. An address with no
 register reads 0 and ignores writes.
 
 Register map

@@ -100,6 +100,8 @@ module fpr_tb;
   bit ack_previous;
   bit req_previous;
   logic [31:0] rdata_previous;
+  bit read_known;
+  logic [31:0] read_last;
   longint last_progress;
   longint window_accepts;
   bit lone_check;
@@ -235,9 +237,12 @@ module fpr_tb;
   endfunction
 
   // REGISTER-SIDE MONITOR
+  // A read abandoned by a register reset may still load the core's holding register, so the held value is unknown
+  // until the next read completes.
   always @(negedge rst_reg_n) begin
     reg_low_edges = 0;
     reg_req = 1'b0;
+    read_known = 0;
   end
   always @(posedge rst_reg_n) begin
     reg_release_edges = 0;
@@ -258,6 +263,11 @@ module fpr_tb;
           model.fail("reg_ack fell while reg_req was still high");
         if (reg_ack === 1'b1 && ack_previous && reg_read_active && reg_rdata !== rdata_previous)
           model.fail($sformatf("reg_rdata changed from %08x to %08x under reg_ack", rdata_previous, reg_rdata));
+      end
+      // only a read loads the read data, so writes and core resets leave it as the last read returned it
+      if (read_known && !reg_read_active && reg_rdata !== read_last) begin
+        model.fail($sformatf("reg_rdata changed from %08x to %08x without a read", read_last, reg_rdata));
+        read_last = reg_rdata;
       end
     end
     ack_previous = (reg_ack === 1'b1);
@@ -301,6 +311,10 @@ module fpr_tb;
     read_data = reg_rdata;
     acked = 1;
     ack_time = $realtime;
+    if (!write) begin
+      read_last = reg_rdata;
+      read_known = 1;
+    end
     applied = (falls == core_falls) || (rst_core_n && $realtime > core_release_time);
     @(negedge clk_reg);
     if (!rst_reg_n) return;
@@ -585,6 +599,8 @@ module fpr_tb;
     ack_previous = 0;
     req_previous = 0;
     rdata_previous = 32'h0;
+    read_known = 0;
+    read_last = 32'h0;
     last_progress = 0;
     window_accepts = 0;
     lone_check = 0;

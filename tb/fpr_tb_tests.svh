@@ -498,26 +498,27 @@
   endtask
 
   // AGING
-  // Polls the epochs of slices 0 and 2 in turn and anchors the model to every step it sees.
+  // Polls the epochs of slices 0, 2 and 3, slice 0 in every other read, and anchors the model to every step it sees.
   bit epoch_watch;
   int epoch_steps_seen;
 
   task automatic watch_epoch();
-    int watched [2];
-    longint period [2];
+    int watched [3];
+    longint period [3];
     logic [31:0] data;
     longint sent;
     longint returned;
-    longint previous_request [2];
-    longint last_step [2];
-    int epoch [2];
-    longint absolute [2];
-    int steps [2];
+    longint previous_request [3];
+    longint last_step [3];
+    int epoch [3];
+    longint absolute [3];
+    int steps [3];
     int index;
+    int turn;
     watcher_running = 1;
-    watched = '{0, 2};
-    period = '{4096, 256 * 20 * 3};
-    for (int i = 0; i < 2; i++) begin
+    watched = '{0, 2, 3};
+    period = '{4096, 256 * 20 * 3, 256 * 16 * 2};
+    for (int i = 0; i < 3; i++) begin
       reg_read(slice_register(watched[i], 8), data);
       epoch[i] = int'(data[3:0]);
       absolute[i] = epoch[i];
@@ -525,8 +526,10 @@
       last_step[i] = -1;
       steps[i] = 0;
     end
-    index = 0;
+    turn = 0;
     while (epoch_watch) begin
+      index = turn % 2 == 0 ? 0 : 1 + (turn / 2) % 2;
+      turn++;
       sent = cycle;
       reg_read(slice_register(watched[index], 8), data);
       returned = cycle;
@@ -548,11 +551,12 @@
         if (index == 0) epoch_steps_seen++;
       end
       previous_request[index] = sent;
-      index = 1 - index;
     end
-    $display("aging: epoch steps seen: slice 0 %0d at 4096 cycles a period, slice 2 %0d at %0d", steps[0], steps[1],
-             period[1]);
+    $display("aging: epoch steps seen: slice 0 %0d at 4096 cycles a period, slice 2 %0d at %0d, slice 3 %0d at %0d",
+             steps[0], steps[1], period[1], steps[2], period[2]);
     if (steps[1] < 3) model.fail($sformatf("slice 2 stepped its epoch %0d times", steps[1]));
+    // Slice 3 must pass epoch 8 and then end a pass without a step, so that bit 3 of the epoch is held there.
+    if (steps[2] < 9) model.fail($sformatf("slice 3 stepped its epoch %0d times", steps[2]));
     watcher_running = 0;
   endtask
 
@@ -579,6 +583,7 @@
     logic [87:0] key_h [3];
     logic [87:0] key_e [3];
     logic [87:0] key_f [4];
+    logic [87:0] key_k [2];
     logic [87:0] key_quiet [4];
     longint epoch_start;
     longint period;
@@ -633,6 +638,7 @@
     for (int i = 0; i < 3; i++) key_h[i] = stim.key_for(0, 205, 205);
     for (int i = 0; i < 3; i++) key_e[i] = stim.key_for(0, 206, 206);
     for (int i = 0; i < 4; i++) key_f[i] = stim.key_for(0, 207, 207);
+    for (int i = 0; i < 2; i++) key_k[i] = stim.key_for(0, 208, 208);
     offer(0, stim.first(key_a, 3, 16'hA001), 0);
     offer(0, stim.later(key_b, 185, 1), 0);
     offer(0, stim.later(key_b, 370, 0), 0);
@@ -663,6 +669,11 @@
     offer(0, stim.later(key_f[3], 185, 0), 0);
     offer(0, stim.first(key_f[2], 3, 16'hF002), 0);
     offer(0, stim.later(key_f[2], 185, 0), 0);
+
+    // both ways pending and never released, so one sweep visit drops both queues
+    offer(0, stim.later(key_k[0], 185, 1), 0);
+    offer(0, stim.later(key_k[0], 370, 0), 0);
+    offer(0, stim.later(key_k[1], 185, 0), 0);
     wait_offers(3000);
     offer(0, stim.first(key_f[1], 3, 16'hF001), 0);
     offer(0, stim.first(key_e[0], 3, 16'hE000), 0);
@@ -763,6 +774,8 @@
     logic [31:0] data;
     logic [31:0] pattern;
     logic [15:0] unmapped [$];
+    logic [15:0] held_targets [$];
+    logic [31:0] held;
     int epoch_start [4];
     power_up_bare(2.0 * minimum_reset_ns());
     all_ready();
@@ -794,6 +807,19 @@
     reg_check(16'h0400, "RULE[0] after unmapped writes");
     reg_check(16'h07FC, "RULE[255] after unmapped writes");
     check_slice_registers();
+
+    // read data held through writes of every kind
+    reg_write(16'h0400 + 4 * 17, 32'hA5C3_0F1E);
+    reg_read(16'h0400 + 4 * 17, held);
+    held_targets = '{16'h0004, 16'h0000, 16'h2000, 16'h0400 + 4 * 18, slice_register(2, 8'h0C),
+                     slice_register(1, 8'h10), slice_register(3, 8'h1C)};
+    foreach (held_targets[i]) begin
+      reg_write(held_targets[i], ~held);
+      if (reg_rdata !== held)
+        model.fail($sformatf("reg_rdata %08x after a write to %04x, expected the last read's %08x", reg_rdata,
+                             held_targets[i], held));
+    end
+    reg_check(16'h0400 + 4 * 18, "RULE[18] after a write under held read data");
 
     // SWEEP_INTERVAL and EPOCH_PASSES clamping and unused bits
     reg_write(slice_register(0, 0), 5);
@@ -913,6 +939,7 @@
 
   task automatic test_resets();
     logic [31:0] data;
+    logic [31:0] held;
     logic [31:0] value;
     logic [31:0] previous;
     real requested;
@@ -955,6 +982,21 @@
     cycles(1000);
     generate_all(0);
     drain(20000);
+
+    // read data held through a core reset and the write that waits for its walks
+    reg_read(16'h0404, held);
+    fork
+      core_reset_pulse(low);
+      begin
+        reg_cycles(1);
+        reg_write(16'h0008, ~held);
+      end
+    join
+    if (reg_rdata !== held)
+      model.fail($sformatf("reg_rdata %08x after a core reset and a write, expected the last read's %08x", reg_rdata,
+                           held));
+    wait_ready(4000);
+    standard_rules();
 
     // length of one transfer, in core cycles
     requested = $realtime;
@@ -1018,6 +1060,22 @@
         reg_check(slice_register(0, 0), "SWEEP_INTERVAL after a register reset");
       end
     end
+
+    // test mode bypasses the core reset synchronizer, so ingress closes with the pin and not edges later
+    test_mode = 1'b1;
+    cycles(4);
+    wait_ready(100);
+    @(negedge clk_core);
+    fork
+      core_reset_pulse(low);
+      begin
+        #(core_period / 4.0);
+        if (ing_ready !== 4'h0) model.fail($sformatf("ingP_ready %b high with rst_core_n low in test mode", ing_ready));
+      end
+    join
+    wait_ready(4000);
+    test_mode = 1'b0;
+    standard_rules();
 
     traffic_on();
     cycles(1000);
