@@ -243,11 +243,11 @@ The pending-update queue (PUQ) holds table updates between the decision stage an
 Each decision writes one set of one bank in its own cycle, and a sweep visit writes in the decision slot that it took,
 so the write port is busy only during the clearing walk, when nothing is admitted. The pipeline model proves as an
 invariant that the queue never holds more than one entry in operation. ``PUQ_DEPTH`` therefore does not set how many
-back-to-back updates a slice absorbs, as first planned; it acts only through its credit term below, which needs five
-entries for one request a cycle. With ``PUQ_DEPTH`` at 4 the slice takes three requests in four cycles and the workload
-falls to 2.13 Gfps; at 5 and at 8 it gives 2.44 Gfps. We set it to 5, which brings the slice nearest the planned
-22,000 cells (22,091 after synthesis with 5 once each entry is decoded on its own; see the run records). Entries beyond the first are unreachable,
-so mutants in them survive every test; the design review table lists them.
+back-to-back updates a slice absorbs, as first planned. It acts only through its credit term below, which needs five
+entries for one request a cycle. With ``PUQ_DEPTH`` at 4 the slice takes three requests in four cycles and the
+workload falls to 2.13 Gfps, and at 5 and at 8 it gives 2.44 Gfps. We set it to 5, which brings the slice nearest the
+planned 22,000 cells (22,091 after synthesis, see the run records). Entries beyond the first are never occupied, so a
+mutant inside them cannot be caught by any test.
 
 A lookup searches the queue before the two requests ahead of it have been decided. The decision stage (edge 7)
 therefore compares its set with the updates decided after its own search, which are those of the two requests ahead

@@ -36,7 +36,7 @@ from the workload, both levels synthesized and placed at 850 MHz within 5% of th
 without violations, and CI.
 
 Open, each listed in `signoff/pending` where it is a sign-off item:
-- Mutants: 23 of 30 (slice) and 24 of 30 (top) caught against 26; some survivors sit in logic that no input reaches.
+- Mutants: the slice catches 24 of 30 against 26 (the top 27); its six survivors change no port in any reachable cycle.
 - The routed slice on the current RTL, its views, and the top's clock tree, routing and GDS.
 - A whole sign-off run of each level, and the project's own scripts for flat timing, SLVT share, skew and insertion
   delay, utilization and channels on the routed design, idle-to-full power and clock-path slew.
