@@ -1,13 +1,10 @@
-# POST-ROUTE REPAIR
-# One round on the extracted layout: repair, legalize, and route again only what moved
+# POST-ROUTE TIMING
+# Worst setup and hold over both corners on the extracted layout, before fill
 extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin_ps
-unset_case_analysis [get_ports $test_controls]
-repair_timing -hold -hold_margin $hold_margin_ps
-set_case_analysis 0 [get_ports $test_controls]
-detailed_placement
-global_connect
-global_route -end_incremental
-detailed_route -output_drc $out_dir/reports/6_final_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+set report [open $out_dir/reports/6_final_extracted.txt w]
+puts $report [format "setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $report [format "setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $report [format "hold_wns_ps  %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $report [format "hold_tns_ps  %.1f" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+close $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/reports/6_final_electrical.txt

@@ -62,6 +62,7 @@ set clock_cluster_diameter_um 40
 set test_controls {scan_en test_mode}
 set setup_margin_ps 10
 set hold_margin_ps 10                   ;# a flat run reads hold inside the block a few ps worse
+set hold_buffer_percent 40              ;# the tree skew between gated and free branches costs hold buffers
 
 # ROUTING AND FILL
 set routing_adjustment 0.25

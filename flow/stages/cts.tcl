@@ -25,7 +25,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 # The test controls are left free for hold, so that the shift paths through SI get their repair too
 unset_case_analysis [get_ports $test_controls]
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports $test_controls]
 
 # LEGALIZATION

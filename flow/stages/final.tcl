@@ -9,7 +9,13 @@ load_stage 5_route {SS FF}
 source flow/$block_name/eco.tcl
 
 # FILL
-filler_placement $fill_cells
+# Each Vt needs its own fillers beside its cells
+set fills {}
+foreach vt $vt_list {
+  set tag [string map {VT {}} $vt]
+  lappend fills {*}[lmap cell $fill_cells {regsub {_L$} $cell _$tag}]
+}
+filler_placement $fills
 global_connect
 check_placement -verbose
 
@@ -17,5 +23,5 @@ check_placement -verbose
 extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
 report_stage 6_final
 write_stage 6_final
-write_verilog -remove_cells $fill_cells $out_dir/6_final.v
+write_verilog -remove_cells $fills $out_dir/6_final.v
 write_def $out_dir/6_final.def

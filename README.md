@@ -73,7 +73,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state check and its failing copy,
 the slice flow through placement with the floorplan and scan checks, and `signoff run --early` on the placed slice
-and the synthesized top. It takes about 7 minutes on 15 cores.
+and the synthesized top. It took 9 minutes on the 15-core machine, with other runs beside it.
 
 Other targets: `make slice-place`, `make slice-final`, `make top-place`, `make signoff` (every level to GDS and a
 whole sign-off run; hours), `make model`. Build outputs go to `build/`.
