@@ -64,6 +64,39 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      -
      -
+   * - 2
+     - slice
+     - ecf1bd2
+     - extracted after route
+     - +199
+     - 0
+     - -40
+     - 0
+     - 0
+     -
+     -
+   * - 4
+     - slice
+     - 3c0c506 (PUQ_DEPTH 5, storage decoded)
+     - detailed placement
+     - +114.1
+     - 0
+     -
+     -
+     -
+     - 3,500
+     - 51.7%
+   * - 4
+     - slice
+     - 3c0c506
+     - clock tree, hold repaired
+     - +15.1
+     - 0
+     - -20.6 at ``rst_n``
+     -
+     -
+     - 3,958
+     - 55.3%
    * - 3
      - top
      - 3a384d0 (queues 4 and 2)
