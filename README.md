@@ -12,21 +12,22 @@ The picture is run 3 of [runs/runs.rst](runs/runs.rst) after placement, with the
 
 ## Targets and results
 
-Figures come from commit 3c0c506 and earlier runs as named; none is signed off.
+Figures come from the runs named, on the RTL of the commit each names (3c0c506 is the current RTL); nothing is signed off.
 
 | target (the specification's) | result | from |
 |---|---|---|
 | throughput at least 2.38 G fragments/s | 2.409 to 2.447 Gfps | bench run `workload`, RTL of 3c0c506 |
 | header to PSID at most 10 cycles | 10 cycles | bench run `latency`, RTL |
-| clk_core 1.176 ns at SS with OCV, slice | +93.8 ps placed, +8.4 ps after the tree | runs 2 (RTL ecf1bd2) |
+| clk_core 1.176 ns at SS with OCV, slice | +114.1 ps placed, +15.1 ps after the tree | run 4 (RTL 3c0c506) |
+| same, slice after routing and extraction | +199 ps setup, hold -40 ps | run 2 (RTL ecf1bd2, trial) |
 | clk_core 1.176 ns at SS with OCV, top | +74.4 ps placed, against placed slice views (estimate) | run 3 |
-| table read cycle without an added cycle | met at placement, no added stage | run 2 |
-| slice utilization 52% | 51.9% placed, 55.8% after the tree | run 2 |
+| table read cycle without an added cycle | met at placement and after routing, no added stage | runs 2 and 4 |
+| slice utilization 52% | 51.7% placed, 55.3% after the tree | run 4 |
 | channels between slices at most 12 um | 11.9 um | run 3 |
-| SLVT at most 32% of cells | not measured on a final netlist yet | |
+| SLVT at most 32% of cells | 5.9% over the block, 7.5% slice, 2.2% top (placed, estimate) | `scripts/slvt_share` on runs 3 and 4 |
 | static IR drop within 3% (1% slice, 2% top) | not run | |
 | idle power at most 15% of full load | not run | |
-| hold at FF, uncertainty 8 ps | slice tree stage met with about 10 ps; sign-off corners not run | run 2 |
+| hold at FF, uncertainty 8 ps | slice after extraction -40 ps (run 2); route stage margin widened; sign-off corners not run | run 2 |
 
 ## What is closed and what is open
 
