@@ -409,7 +409,10 @@ banks with a load enable get further gates from synthesis. Every gate's test ena
 Scan is full. Every flop is a scan flop (ASAP7 SDFH, whose only output is QN, so chains invert). Chains stay within one
 clock domain and one level, and no chain ends on a synchronizer's first stage. The slice has four chains. The top has
 seven ``clk_core`` chains and one ``clk_reg`` chain of its own, and each slice chain has its own top port pair. In RTL
-``scan_out`` is driven 0, and the chains are stitched by location after placement.
+``scan_out`` is driven 0, and the chains are stitched by location after placement and reordered after the clock
+tree, from late to early clock arrival within each chain, so that shift hold needs few buffers. On the placed designs
+each slice chain holds 1,239 flops, the top's ``clk_core`` chains 1,675 to 1,680 and its ``clk_reg`` chain 85, and
+``scripts/scan_shift`` shifts a random sequence through every chain at both levels.
 
 Power grid
 ----------
@@ -678,6 +681,7 @@ These figures are measured and entered from runs:
 - the outline of the slice and the die at RTL freeze
 - the spine's placed utilization and congestion
 - read-cycle slack on the routed slice, and the macros' clock arrival for hold
-- throughput, latency and the idle-to-full power ratio from the testbench activity
-- static IR drop of each level, and the SLVT share
-- scan chain lengths
+- the idle-to-full power ratio from the testbench activity on the routed design
+- static IR drop of each level, and the SLVT share on the final netlists
+- clock skew and insertion delay across the levels: the slice's tree spreads its arrivals over about 300 ps between
+  the gated and the free branches, with the table macros' read clocks latest, and the top's first tree spread 477 ps
