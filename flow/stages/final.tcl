@@ -19,9 +19,12 @@ filler_placement $fills
 global_connect
 check_placement -verbose
 
-# PARASITICS AND REPORTS
-extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
-report_stage 6_final
+# DATABASE
+# Written before extraction, which drops the router's patches
 write_stage 6_final
 write_verilog -remove_cells $fills $out_dir/6_final.v
 write_def $out_dir/6_final.def
+
+# PARASITICS AND REPORTS
+extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
+report_stage 6_final

@@ -18,9 +18,13 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains $asynchronous_inputs $scan_band_um $out_dir/reports/scan_chains.txt
 
 # ELECTRICAL REPAIR
+# The test controls are constant in the functional SDC, so buffer_ports and repair_design would
+# leave scan_en driving every SE pin unbuffered; they are freed for this step.
 estimate_parasitics -placement
+unset_case_analysis [get_ports $test_controls]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports $test_controls]
 
 # DETAILED PLACEMENT
 detailed_placement
