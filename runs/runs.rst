@@ -75,6 +75,17 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      -
      -
+   * - 2
+     - slice
+     - ecf1bd2
+     - sign-off (timing, layout, decks)
+     - +42.0
+     - 0
+     - -0.35 (FF)
+     - 0
+     - 12,194
+     - 4,250
+     - 55.8%
    * - 4
      - slice
      - 3c0c506 (PUQ_DEPTH 5, storage decoded)
@@ -133,6 +144,7 @@ Records
    slice_tree_scan_order
    top_first_placement
    slice_first_route
+   slice_trial_signoff
    slice_storage_decode
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` are drawn by ``scripts/picture.py`` from the DEF of
