@@ -19,13 +19,13 @@ Figures come from the runs named, on the RTL of the commit each names (3c0c506 i
 | throughput at least 2.38 G fragments/s | 2.409 to 2.447 Gfps | bench run `workload`, RTL of 3c0c506 |
 | header to PSID at most 10 cycles | 10 cycles | bench run `latency`, RTL |
 | clk_core 1.176 ns at SS with OCV, slice | +114.1 ps placed, +15.1 ps after the tree | run 4 (RTL 3c0c506) |
-| same, slice after routing and extraction | +199 ps setup, hold -40 ps | run 2 (RTL ecf1bd2, trial) |
+| same, slice after routing, at sign-off | setup +42 ps at SS; hold -0.35 ps at FF | run 2 (RTL ecf1bd2, trial; `signoff --only timing,layout,decks`) |
 | clk_core 1.176 ns at SS with OCV, top | +74.4 ps placed, against placed slice views (estimate) | run 3 |
 | table read cycle without an added cycle | met at placement and after routing, no added stage | runs 2 and 4 |
 | slice utilization 52% | 51.7% placed, 55.3% after the tree | run 4 |
 | channels between slices at most 12 um | 11.9 um | run 3 |
 | SLVT at most 32% of cells | 5.9% over the block, 7.5% slice, 2.2% top (placed, estimate) | `scripts/slvt_share` on runs 3 and 4 |
-| static IR drop within 3% (1% slice, 2% top) | not run | |
+| static IR drop within 3% (1% slice, 2% top) | slice 1.76% VDD, 1.84% VSS (estimate, typical-only macro views) | run 2 (trial) |
 | idle power at most 15% of full load | not run | |
 | hold at FF, uncertainty 8 ps | slice after extraction -40 ps (run 2); route stage margin widened; sign-off corners not run | run 2 |
 
@@ -39,6 +39,9 @@ without violations, and CI.
 Open, each listed in `signoff/pending` where it is a sign-off item:
 - Mutants: the slice catches 24 of 30 against 26 (the top 27); its six survivors change no port in any reachable cycle.
 - The routed slice on the current RTL, its views, and the top's clock tree, routing and GDS.
+- The trial slice's sign-off misses (routing and DRC markers from lost router patches, the unbuffered scan enable,
+  IR drop at the macro row, 0.35 ps of hold), each in `signoff/pending`; the first two are fixed in the flow and not
+  yet rerun.
 - A whole sign-off run of each level, and the project's own scripts for flat timing, SLVT share, skew and insertion
   delay, utilization and channels on the routed design, idle-to-full power and clock-path slew.
 - The scan-shift simulation through every chain.
