@@ -1,6 +1,5 @@
 # POST-ROUTE TIMING
-# Worst setup and hold over both corners on the extracted layout, before fill
-extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
+# Worst setup and hold over both corners on the extracted layout
 set report [open $out_dir/reports/6_final_extracted.txt w]
 puts $report [format "setup_wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $report [format "setup_tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]

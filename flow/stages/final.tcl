@@ -6,7 +6,6 @@ set out_dir build/$block_name
 set_thread_count 4
 
 load_stage 5_route {SS FF}
-source flow/$block_name/eco.tcl
 
 # FILL
 # Each Vt needs its own fillers beside its cells
@@ -27,4 +26,5 @@ write_def $out_dir/6_final.def
 
 # PARASITICS AND REPORTS
 extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
+source flow/$block_name/eco.tcl
 report_stage 6_final
