@@ -27,14 +27,16 @@ Figures come from the runs named, on the RTL of the commit each names (3c0c506 i
 | SLVT at most 32% of cells | 5.9% over the block, 7.5% slice, 2.2% top (placed, estimate) | `scripts/slvt_share` on runs 3 and 4 |
 | static IR drop within 3% (1% slice, 2% top) | slice 1.76% VDD, 1.84% VSS (estimate, typical-only macro views) | run 2 (trial) |
 | idle power at most 15% of full load | not run | |
-| hold at FF, uncertainty 8 ps | slice after extraction -40 ps (run 2); route stage margin widened; sign-off corners not run | run 2 |
+| hold at FF, uncertainty 8 ps | slice -0.35 ps at FF at sign-off (-40 ps in the flow's own extraction); top not run | run 2 (trial) |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the design review table, both Murphi
 models, the RTL and its self-checking testbench (twelve runs passing), `PUQ_DEPTH` (5) and the crossbar depths set
-from the workload, both levels synthesized and placed at 850 MHz within 5% of the period, the slice routed once
-without violations, and CI.
+from the workload, both levels synthesized and placed at 850 MHz within 5% of the period, the scan-shift simulation
+through every chain of both levels, the four-state check, the SLVT share on the placed designs, and CI. The slice has
+been routed once as a trial on the previous RTL: the router reported no violations, but sign-off found 12,194 markers,
+because the final database was written after extraction had dropped the router's patches.
 
 Open, each listed in `signoff/pending` where it is a sign-off item:
 - Mutants: the slice catches 24 of 30 against 26 (the top 27); its six survivors change no port in any reachable cycle.
@@ -42,9 +44,8 @@ Open, each listed in `signoff/pending` where it is a sign-off item:
 - The trial slice's sign-off misses (routing and DRC markers from lost router patches, the unbuffered scan enable,
   IR drop at the macro row, 0.35 ps of hold), each in `signoff/pending`; the first two are fixed in the flow and not
   yet rerun.
-- A whole sign-off run of each level, and the project's own scripts for flat timing, SLVT share, skew and insertion
-  delay, utilization and channels on the routed design, idle-to-full power and clock-path slew.
-- The scan-shift simulation through every chain.
+- A whole sign-off run of each level, and the project's own scripts for flat timing, skew and insertion delay across
+  the levels, utilization and channels on the routed design, idle-to-full power and clock-path slew.
 - The outline is not frozen; RTL freeze has not been declared.
 
 ## Layout of the repository
