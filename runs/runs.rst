@@ -108,6 +108,17 @@ synthesized. Hold is reported once the clock tree exists.
      -
      - 3,958
      - 55.3%
+   * - 4
+     - slice
+     - 3c0c506, scan enable buffered
+     - detailed route, extracted by the flow
+     - +183.8
+     - 0
+     - -56.6
+     - 0
+     - 0
+     -
+     - 55.8%
    * - 3
      - top
      - 3a384d0 (queues 4 and 2)
@@ -145,6 +156,7 @@ Records
    top_first_placement
    slice_first_route
    slice_trial_signoff
+   slice_current_route
    slice_storage_decode
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` are drawn by ``scripts/picture.py`` from the DEF of

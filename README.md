@@ -27,7 +27,7 @@ Figures come from the runs named, on the RTL of the commit each names (3c0c506 i
 | SLVT at most 32% of cells | 5.9% over the block, 7.5% slice, 2.2% top (placed, estimate) | `scripts/slvt_share` on runs 3 and 4 |
 | static IR drop within 3% (1% slice, 2% top) | slice 1.76% VDD, 1.84% VSS (estimate, typical-only macro views) | run 2 (trial) |
 | idle power at most 15% of full load | not run | |
-| hold at FF, uncertainty 8 ps | slice -0.35 ps at FF at sign-off (-40 ps in the flow's own extraction); top not run | run 2 (trial) |
+| hold at FF, uncertainty 8 ps | current slice -56.6 ps on the flow's extraction (run 4); trial slice -0.35 ps at sign-off (run 2); top not run | runs 4 and 2 |
 
 ## What is closed and what is open
 
