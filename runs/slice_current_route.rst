@@ -1,7 +1,7 @@
 Slice route on the current RTL
 ==============================
 
-Run 4 (RTL 3c0c506, with the scan enable buffered at placement) was routed with the route stage of commit
+Run 4 (RTL 3c0c506, with the scan enable buffered at placement) was routed with
 ``flow/stages/route.tcl`` as committed with this record: hold and setup repair on the global routes' parasitics at
 the 10 ps hold margin, then an incremental global route of the changed nets, then detailed routing. Global routing
 had no overflow and the router ended with no markers, in 61 minutes on four threads.
