@@ -367,6 +367,9 @@ Ordering
    * - a first fragment and the fragments it releases
      - the first fragment leaves its slice first, and first on egress among those of one pipe; the order among
        the released fragments is free
+   * - a released fragment and a header of its pipe accepted after the releasing first fragment
+     - order is free; the release takes the park store's port as it comes free, so the cycle in which each released
+       fragment leaves is not fixed
    * - two fragments of one datagram in consecutive cycles
      - the second is decided against the first's table update
    * - two first fragments of one datagram back to back

@@ -647,7 +647,9 @@ module fpr_tb;
       "idle": test_idle();
       "visibility": test_visibility();
       "parking": test_parking();
+`ifndef FPR_POWER_RUNS
       "aging": test_aging();
+`endif
       "backpressure": test_backpressure();
       "registers": test_registers();
       "resets": test_resets();

@@ -497,6 +497,8 @@
     check_slice_registers();
   endtask
 
+  // Left out of the power runs, since Verilator 5.046 cannot build the forked watcher with trace code
+`ifndef FPR_POWER_RUNS
   // AGING
   // Polls the epochs of slices 0, 2 and 3, slice 0 in every other read, and anchors the model to every step it sees.
   bit epoch_watch;
@@ -560,10 +562,13 @@
     watcher_running = 0;
   endtask
 
+`endif
+
   task automatic wait_until(longint target);
     while (cycle < target) @(posedge clk_core);
   endtask
 
+`ifndef FPR_POWER_RUNS
   // until the watcher has seen slice 0 reach the epoch, then a further delay from the step
   task automatic wait_epoch(longint epoch, longint delay);
     fpr_slice_model s;
@@ -724,6 +729,8 @@
     reg_check(slice_register(0, 8'h10), "RESULT_COUNT after aging");
     model.report_codes("aging");
   endtask
+
+`endif
 
   // BACKPRESSURE
   task automatic test_backpressure();
