@@ -12,7 +12,7 @@ technology = pya.Technology()
 technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.macro_resolution_mode = 1
-extra = [path for path in globals().get("lefs", "").split() if path]
+extra = [os.path.abspath(path) for path in globals().get("lefs", "").split() if path]
 options.lefdef_config.lef_files = (
     [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")]
     + sorted(glob.glob(os.path.join(kit, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))

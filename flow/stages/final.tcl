@@ -18,12 +18,18 @@ filler_placement $fills
 global_connect
 check_placement -verbose
 
-# NET NAMES
+# NAMES
 # A net that shares its name with a cell, as the added clock buffers' nets do, stops Yosys from
-# reading the netlist, so it is renamed
+# reading the netlist, so it is renamed. So does a name that starts with a digit, as the delay
+# chains' names after a numbered clock gate do, which gets a prefix.
 foreach net [[ord::get_db_block] getNets] {
   if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
     $net rename "[$net getName]_net"
+  }
+}
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  if {[regexp {^[0-9]} [$object getName]]} {
+    $object rename "gate_[$object getName]"
   }
 }
 

@@ -9,6 +9,8 @@ block = os.path.basename(os.path.normpath(build))
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # LAYOUT FROM DEF
+# The reader takes a relative LEF path from the DEF's folder, and a macro that it cannot find is
+# placed as an empty cell, which puts a mirrored block at the wrong origin
 technology = db.Technology()
 technology.load(os.path.join(kit, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -16,7 +18,8 @@ options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(kit, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
 ) + sorted(glob.glob(os.path.join(kit, "lef", "fake*.lef"))) + [
-    path for path in sorted(glob.glob("build/*/views/*.lef")) if not path.startswith(os.path.normpath(build) + "/")
+    os.path.abspath(path) for path in sorted(glob.glob("build/*/views/*.lef"))
+    if not path.startswith(os.path.normpath(build) + "/")
 ]
 layout = db.Layout()
 layout.read(os.path.join(build, "6_final.def"), options)
