@@ -714,8 +714,15 @@ Open items
 
 The slice's figures are measured on its routed database (run 5): setup +29.2 ps at SS and hold +2.6 ps at FF, static
 drop 0.82% against its 1% (an estimate, on the typical-only macro views), the macros clocked 80 ps ahead of the
-registers' mean, 7.9% SLVT cells and an idle-to-full ratio of 3.40%. These are still to be measured at the top:
+registers' mean, 7.9% SLVT cells and an idle-to-full ratio of 3.40%.
 
-- timing, IR drop and power of the routed top, and flat timing across the levels
-- clock skew and insertion delay across the levels on the final databases
-- the idle-to-full power ratio of the whole block from the testbench activity on the routed design
+The first routed top (run 7) gives an idle-to-full ratio of 8.25% for the whole block and 5.8% SLVT cells over it,
+but misses at the top level:
+
+- setup by 77.9 ps at SS against the slice's views, and by 207.4 ps flat across the levels, because the slices'
+  registers are clocked about 130 ps after the top's mean
+- static drop of 6.7% (VDD) and 10.1% (VSS) against the top's 2%, around the rule tables
+- 350 router markers where the ingress pins crowd the spine's south-west corner
+- slew on the reordered scan chains' inputs and capacitance on the output ports' registers
+
+Their causes and the next run's fixes are recorded with run 7.

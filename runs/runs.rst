@@ -218,6 +218,28 @@ synthesized. Hold is reported once the clock tree exists.
      -
      -
      -
+   * - 7
+     - top
+     - 3c0c506, as run 6, router bounded at 20 passes
+     - detailed route (stopped at 20 passes)
+     -
+     -
+     -
+     - 0
+     - 350 markers
+     - 8,951
+     - 88.5%
+   * - 7
+     - top
+     - 3c0c506
+     - sign-off, routed GDS
+     - -77.9
+     - -5,364
+     - -4.9
+     - 0
+     - 350 markers, 38 shorts
+     -
+     -
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -238,6 +260,8 @@ Records
    slice_macro_clocks
    top_clock_balance
    top_route
+   top_final
+   top_power_ratio
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` are drawn by ``scripts/picture.py`` from the DEF of
 runs 2 and 3 after placement. ``fpr_slice_place_worst_path.txt`` and ``fpr_top_place_worst_path.txt`` are the first

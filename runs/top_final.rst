@@ -1,0 +1,136 @@
+Top to GDS and its first sign-off run
+=====================================
+
+Run 7 builds the top from the committed flow on the views of the routed slice (run 5), with the detailed router
+bounded at 20 passes. It is the first top with a final database, a GDS and a whole ``signoff run``.
+
+Routing
+-------
+
+At eight threads the run repeated run 6 exactly up to pass 16 (39,978 markers after the first pass, 214 after the
+seventeenth), then rose to 603 and ended at 350 markers after the twentieth pass. Detailed routing took 2 hours
+28 minutes, most of it in the first four passes. Global routing again finished without overflow and repair reached
++10.7 ps.
+
+Every one of the 350 markers lies within x 0 to 20 um and y 100 to 120 um, the south-west corner of the spine
+at the die's west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - marker
+     - M2
+     - M3
+     - M4
+     - vias
+   * - end-of-line keep-out
+     - 66
+     - 11
+     - 70
+     -
+   * - short
+     - 42
+     - 6
+     - 30
+     - 1
+   * - spacing and end-of-line spacing
+     - 37
+     - 16
+     - 31
+     -
+   * - cut spacing (V3, V4)
+     -
+     -
+     -
+     - 25
+
+The ingress header pins fill the west edge from y 100 to 170 um on M4 and M6, about 100 M4 pins in every 10 um,
+and their lowest 7 um lie beside slice 0, whose corner leaves only the 2.16 um core margin. The rule tables sit
+from y 116.7 um upwards, so the ports' buffers and the first ingress stages of all four pipes crowd into the
+9 um band between slice 0 and the tables, where the routes from the lowest pins must also turn into the spine.
+The markers name the ingress header ports and their buffers' nets (``ing3_hdr[1]`` alone in 21).
+
+We tried to clear such markers on the routed database with an ECO stage that routes again every net at a marker
+and every net at the cells beside it. On the routed slice, which had no markers, two planted markers released
+151 nets, and the incremental detailed route ended its first pass with 853 markers. The stage was not added to
+the flow.
+
+Sign-off
+--------
+
+The first sign-off attempt stopped in six checks, because the netlist held names that start with a digit
+(``73500_delay_0_0``, from the delay chains that the tree balancing hangs after a numbered clock gate), and LVS
+found the three mirrored slices at the wrong place in the GDS, because the GDS step gave KLayout the slice's LEF by a
+relative path, which it resolves from the DEF's folder, so the slice was placed as an empty cell. The final stage
+now prefixes such names with ``gate_``, and the GDS step passes LEF paths whole. Both changed only the final and
+GDS stages, which were run again.
+
+The whole run on the rebuilt GDS (``signoff run signoff/fpr_top.toml -j 8 --record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, structure, placement, grid, macros, crossings, equiv, parasitics, corners, sdc,
+       constrained, exceptions, bench, coverage, gatesim, power
+     - pass
+   * - slack
+     - setup -77.9 ps at SS (``g_ingress[2].u_ingress.out_slice[1]`` to ``req_data[392]``, 349 endpoints);
+       hold -4.9 ps at SS (``scan_in[4]`` to ``u_slice1/scan_in[0]``) and -2.0 ps at FF (``ing1_hdr[155]``)
+   * - electrical
+     - 421 pins over the slew limit at SS, worst 1.077 ns on a scan input (``SI``) pin; 17 output-port registers
+       over the capacitance limit, worst 70.7 fF against 46.1 fF
+   * - clocks
+     - port skew 64.9 ps against 58.8 ps (3 of 1,276 port registers); clock slew 164.3 ps against 60 ps at TT on 16
+       pins, worst at ``u_core_reset_sync.meta``
+   * - routing
+     - 4 of 23 items; the router's markers listed above
+   * - LVS
+     - 38 shorts, the same places
+   * - IR
+     - VDD 6.72% at the rule table of pipe 2, VSS 10.12% at a clock buffer at (32.1, 144.2) um, against 2%
+       (estimates: typical-only macro views)
+
+The DRC, mutant and RTL checks are in the run's own report and runs/signoff.csv.
+
+The project's own checks
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, both levels
+     - every chain returns after its length, inverted as traced (24 top ports, four slice chains)
+   * - SLVT share
+     - 1.87% top, 7.86% slice, 5.77% over the block
+   * - channels
+     - 11.916 um between the slices, against 12 um
+   * - four-state run
+     - no unknown control output after reset
+   * - clock levels (``scripts/clock_levels``)
+     - at SS the top's registers arrive at 604 ps on average and the slices' at 723 to 744 ps; the whole block
+       spans 701 ps
+   * - flat timing (``scripts/flat_timing``)
+     - setup -207.4 ps at SS (2,064 endpoints), hold -64.9 ps at SS and -34.7 ps at FF, all at the slices' ports
+
+The flat figures are far worse than the hierarchical ones because the slices' registers are clocked about 130 ps
+after the top's mean, and the top's tree balanced the slice clock pins against the insertion delay written in the
+slice's timing view. The worst flat path starts at ``u_slice0/res_valid`` at 758 ps and ends at an egress register
+clocked at 496 ps. The view's figure falls short of the slice's real insertion delay, and the balancing should
+take the slice registers' arrival from the slice's own database instead.
+
+Causes to fix in the next top run
+---------------------------------
+
+- Pins: keep the west and east edges' pins within the spine's span, and leave the band below the rule tables to
+  the ingress logic.
+- Electrical: the scan chains are reordered after the tree and nothing repairs the new wires. ``repair_design``
+  after the reorder, and on the output ports' registers, should clear the slew and capacitance misses.
+- Clock: balance the slice clock pins against the slice registers' measured arrival, not the view's insertion
+  delay; then rerun flat timing.
+- IR: the top grid drops 6.7% and 10.1% around the rule tables and the spine's west end. The straps over the
+  spine need a denser pitch or another layer.
+- Setup: the repair margin at global route (10 ps) did not cover detailed routing around the congested corner.

@@ -6,55 +6,56 @@ per-pipe ingress with a CRC-16 hash and a rule-table read, a 4x4 steering crossb
 (each a 2-way, 512-entry fragment table rebanked onto eight 128x64 two-port macros, a 256-entry park store and a
 sweeper), a 4x4 return crossbar and a register port on its own 100 MHz clock.
 
-![Top level after placement: four slices around the spine, rule tables at its west end](runs/fpr_top_place.png)
+![Routed top: four slices around the spine, rule tables at its west end](runs/fpr_top_final.png)
 
-The picture is run 3 of [runs/runs.rst](runs/runs.rst) after placement, with the slices drawn as their abstracts.
-The routed slice of run 5 is in [runs/fpr_slice_final.png](runs/fpr_slice_final.png).
+The picture is the routed top of run 7 in [runs/runs.rst](runs/runs.rst), with the slices drawn as their abstracts
+and the spine covered by its cells and fill. The routed slice of run 5 is in
+[runs/fpr_slice_final.png](runs/fpr_slice_final.png).
 
 ## Targets and results
 
 Figures come from the runs named in [runs/runs.rst](runs/runs.rst). The RTL is frozen at 3c0c506. Run 5 (slice) and
-run 6 (top) are built by the flow as committed here, and run 6 was stopped in detailed routing.
-Figures that rest on the typical-only macro views are estimates.
+run 7 (top) are built by the flow as committed at 7ec87f6; run 7's detailed routing stopped at its bound of 20 passes
+with 350 router markers. Figures that rest on the typical-only macro views are estimates.
 
 | target (the specification's) | result | from |
 |---|---|---|
 | throughput at least 2.38 G fragments/s | 2.417 Gfps | sign-off bench run `workload`, slice configuration |
 | header to PSID at most 10 cycles | 10 cycles | sign-off bench run `latency` |
 | clk_core 1.176 ns at SS with OCV, slice | setup +29.2 ps at SS, hold +2.6 ps at FF, both modes | run 5, whole sign-off run |
-| clk_core 1.176 ns at SS with OCV, top | +91.0 ps placed, -6.2 ps after the tree, +10.7 ps repaired at global route (estimates, against the routed slice's views); not signed off | run 6 |
+| clk_core 1.176 ns at SS with OCV, top | setup -77.9 ps at SS (349 endpoints), hold -4.9 ps, against the slice's views; flat across the levels setup -207.4 ps, hold -64.9 ps; not met | run 7, whole sign-off run and `scripts/flat_timing` |
 | table read cycle without an added cycle | met, no added stage | run 5 |
-| slice utilization 52% | 52.1% at the floorplan (the outline); 55.1% routed | run 5, `scripts/utilization` |
-| channels between slices at most 12 um | 11.88 um | run 6 |
-| SLVT at most 32% of cells | 5.8% over the block, 7.9% slice (routed), 1.9% top (after the tree) | `scripts/slvt_share` on runs 5 and 6 |
-| static IR drop within 3% (1% slice, 2% top) | slice 0.82% (estimate, typical-only macro views); top not run | runs 5 and 6, sign-off |
-| standard-cell idle power at most 15% of full load | slice 3.40% (0.249 mW idle, 7.320 mW full); top not measured | `scripts/power_ratio` on run 5 |
+| slice utilization 52% | 52.1% at the floorplan (the outline); 55.1% routed; not met | run 5, `scripts/utilization` |
+| channels between slices at most 12 um | 11.916 um | run 7, `scripts/utilization` |
+| SLVT at most 32% of cells | 5.77% over the block, 7.86% slice, 1.87% top | `scripts/slvt_share` on runs 5 and 7 |
+| static IR drop within 3% (1% slice, 2% top) | slice 0.82%; top VDD 6.72%, VSS 10.12%, not met (estimates, typical-only macro views) | runs 5 and 7, sign-off |
+| standard-cell idle power at most 15% of full load | slice 3.40% (0.249 mW idle, 7.320 mW full); top 8.25% (4.576 mW idle, 55.470 mW full) | `scripts/power_ratio` on runs 5 and 7 |
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the design review table, both Murphi
-models, the RTL and its self-checking testbench (twelve runs), coverage (100% of lines and branches, now in CI),
+models, the RTL and its self-checking testbench (twelve runs), coverage (100% of lines and branches, in CI),
 RTL freeze at 3c0c506 with the outline derived in the plan, and the slice: run 5 passes a whole sign-off run on its
 routed GDS in both modes at every corner except the mutant score (SIGNOFF OPEN), with the scan-shift simulation
-through its four chains and the idle-to-full power ratio passing on the same netlist.
+through its four chains and the idle-to-full power ratio passing on the same netlist. The top (run 7) has a final
+database and GDS, a whole sign-off run in both modes, and every own check run on it: scan shift through its 24
+chains, the SLVT share, the four-state run, the channels and the idle-to-full ratio (8.25%) pass.
 
-Open, each listed in `signoff/pending`:
-- Mutants: the slice catches 24 of 30 against 26 (the top 27); its six survivors change no port in any reachable cycle.
-- The top (run 6): placed, clock tree balanced and hold repaired, globally routed with no overflow and repaired to
-  +10.7 ps. Its detailed routing went from 39,978 router markers to 214 in 16 passes, rose to 603 at pass 17 and
-  was stopped, so the top has no final database, GDS or sign-off run of its layout and timing. The router is now
-  bounded at 20 passes for the top (runs/top_route.rst). Its
-  function checks pass (`signoff run --only lock,design,bench,coverage,mutants`: 5 passed, mutants 27 of 30).
-- The own checks that need the top's final database (flat timing, clock skew and insertion delay across the levels,
-  the channels on the routed top, the idle-to-full ratio at the top) have not run on it; each has a row in
-  `signoff/pending`. The idle-to-full ratio at the top also needs a bench change: Verilator stops with an internal
-  error on the aging run's forked watcher when it traces the top.
-- Slice utilization: 55.1% routed against 52%. The outline was derived at 52% from the synthesized and scanned
-  area, and the tree and repair added 3 points.
-- The SDC limits no clock-path slew, so that check is not needed; sign-off's clocks check passed at the slice with
-  a worst clock slew of 36.3 ps.
-- The slice's ECO stage passes the routed database through unchanged: its incremental detailed route stopped on a
-  pin without access (DRT-1231) with 228 markers left. The top does the same.
+Open, each listed in `signoff/pending` or in the sign-off run's report (runs/top_final.rst gives causes and fixes):
+- The top's layout: 350 router markers in the spine's south-west corner, where the ingress pins crowd beside
+  slice 0 (routing and LVS fail there, 38 shorts); IR drop 6.72% (VDD) and 10.12% (VSS) against 2%; 421 scan-input
+  pins over the slew limit, because nothing repairs the chains' wires after they are reordered, and 17 output
+  registers over the capacitance limit; port skew 64.9 ps against 58.8 ps and clock slew at 16 pins.
+- The top's timing: setup -77.9 ps at SS on the slice views, and flat across the levels -207.4 ps setup and
+  -64.9 ps hold, because the slices' registers are clocked about 130 ps after the top's mean: the tree balanced the
+  slice clock pins against the views' insertion delay, which falls short of the slice's own.
+- Mutants: the slice catches 24 of 30 against 26 (the top 27); five survivors leave the ports unchanged in every
+  run and seed tried, and the sixth changes only cycles whose order the specification leaves free.
+- Slice utilization: 55.1% routed against 52%.
+- The ECO stage passes the routed database through unchanged at both levels: its incremental detailed route adds
+  markers instead of clearing them (runs/top_final.rst).
+- The SDC limits no clock-path slew, so that own check is not needed; sign-off's clocks check passed at the slice
+  (worst clock slew 36.3 ps) and fails at the top as above.
 
 ## Layout of the repository
 
@@ -92,5 +93,8 @@ clean clone with an empty HOME it took 12 minutes, with a routing run beside it.
 Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-views` and `make top-views`,
 `make signoff` (both levels to GDS, a whole sign-off run of each, then `make own-checks`: scan shift at both levels,
 SLVT share, the four-state check, flat timing, clock levels, utilization and the idle-to-full power ratio, each filing
-its miss in `signoff/pending`), and `make model`. The slice takes about 1 hour 20 minutes to GDS on this machine and
-the top about 2 hours. Build outputs go to `build/`.
+its miss in `signoff/pending`), and `make model`. Build outputs go to `build/`. `make signoff` from a clean checkout
+has not been timed end to end; its stages were timed one by one (8 threads for routing, 4 elsewhere): the slice
+takes about 40 minutes to its views (run 5: 33 minutes of detailed routing), the top 2 hours 50 minutes to GDS
+(run 7: 2 hours 37 minutes in the route stage), the top's sign-off run about 25 minutes at `-j 8`, and the own
+checks about 25 minutes, most of it the power ratio's simulation builds.
