@@ -722,7 +722,8 @@ but misses at the top level:
 - setup by 77.9 ps at SS against the slice's views, and by 207.4 ps flat across the levels, because the slices'
   registers are clocked about 130 ps after the top's mean
 - static drop of 6.7% (VDD) and 10.1% (VSS) against the top's 2%, around the rule tables
-- 350 router markers where the ingress pins crowd the spine's south-west corner
+- 350 router markers in the spine's south-west corner, where the ingress logic is packed between the west edge's
+  pins and the rule tables
 - slew on the reordered scan chains' inputs and capacitance on the output ports' registers
 
 Their causes and the next run's fixes are recorded with run 7.

@@ -44,11 +44,11 @@ at the die's west edge:
      -
      - 25
 
-The ingress header pins fill the west edge from y 100 to 170 um on M4 and M6, about 100 M4 pins in every 10 um,
-and their lowest 7 um lie beside slice 0, whose corner leaves only the 2.16 um core margin. The rule tables sit
-from y 116.7 um upwards, so the ports' buffers and the first ingress stages of all four pipes crowd into the
-9 um band between slice 0 and the tables, where the routes from the lowest pins must also turn into the spine.
-The markers name the ingress header ports and their buffers' nets (``ing3_hdr[1]`` alone in 21).
+The ingress header pins of all four pipes enter along the spine's 60 um at the west edge, on M4 and M6, about
+17 pins in every micron. Between the edge and the first rule table (x 22.2 um) the placer packed the ports' buffers
+and the first ingress stages at 70 to 80% of the area, against a placement density of 62%, and at 82% in the band
+below the rule tables (x 10 to 22 um, y 107.5 to 116.7 um), where the markers lie. The markers name the ingress
+header ports and their buffers' nets (``ing3_hdr[1]`` alone in 21).
 
 We tried to clear such markers on the routed database with an ECO stage that routes again every net at a marker
 and every net at the cells beside it. On the routed slice, which had no markers, two planted markers released
@@ -72,9 +72,11 @@ The whole run on the rebuilt GDS (``signoff run signoff/fpr_top.toml -j 8 --reco
 
    * - check
      - result
-   * - lock, design, size, structure, placement, grid, macros, crossings, equiv, parasitics, corners, sdc,
-       constrained, exceptions, bench, coverage, gatesim, power
+   * - lock, design, size, structure, placement, grid, macros, crossings, equiv, rtl, parasitics, corners, sdc,
+       constrained, exceptions, bench, coverage, gatesim, power (47.4 mW, an estimate), goals
      - pass
+   * - mutants
+     - pass, 27 of 30 (90%)
    * - slack
      - setup -77.9 ps at SS (``g_ingress[2].u_ingress.out_slice[1]`` to ``req_data[392]``, 349 endpoints);
        hold -4.9 ps at SS (``scan_in[4]`` to ``u_slice1/scan_in[0]``) and -2.0 ps at FF (``ing1_hdr[155]``)
@@ -91,8 +93,14 @@ The whole run on the rebuilt GDS (``signoff run signoff/fpr_top.toml -j 8 --reco
    * - IR
      - VDD 6.72% at the rule table of pipe 2, VSS 10.12% at a clock buffer at (32.1, 144.2) um, against 2%
        (estimates: typical-only macro views)
+   * - DRC
+     - 51 markers on M4, M5, V3 and V4 in the 157 windows that the deck judged, all at x 8 to 14 um, y 108 to
+       111 um, the router's corner
+   * - levels
+     - fails while the slice's own run is SIGNOFF OPEN on its mutant score
 
-The DRC, mutant and RTL checks are in the run's own report and runs/signoff.csv.
+The verdict was SIGNOFF FAIL, 21 checks passed and 8 failed, in 41 minutes at ``-j 8``. Every miss now has a row in
+``signoff/pending``, and runs/signoff.csv holds the run's figures.
 
 The project's own checks
 ------------------------
@@ -125,8 +133,8 @@ take the slice registers' arrival from the slice's own database instead.
 Causes to fix in the next top run
 ---------------------------------
 
-- Pins: keep the west and east edges' pins within the spine's span, and leave the band below the rule tables to
-  the ingress logic.
+- Congestion: give the ingress logic more room between the west edge and the rule tables (a larger
+  ``rule_offset_um``, or padding on the cells there), so that the strip is placed nearer the density target.
 - Electrical: the scan chains are reordered after the tree and nothing repairs the new wires. ``repair_design``
   after the reorder, and on the output ports' registers, should clear the slew and capacitance misses.
 - Clock: balance the slice clock pins against the slice registers' measured arrival, not the view's insertion

@@ -42,8 +42,8 @@ database and GDS, a whole sign-off run in both modes, and every own check run on
 chains, the SLVT share, the four-state run, the channels and the idle-to-full ratio (8.25%) pass.
 
 Open, each listed in `signoff/pending` or in the sign-off run's report (runs/top_final.rst gives causes and fixes):
-- The top's layout: 350 router markers in the spine's south-west corner, where the ingress pins crowd beside
-  slice 0 (routing and LVS fail there, 38 shorts); IR drop 6.72% (VDD) and 10.12% (VSS) against 2%; 421 scan-input
+- The top's layout: 350 router markers in the spine's south-west corner, where the ingress logic between the west
+  edge's pins and the rule tables was placed at up to 82% (routing, DRC and LVS fail there, 38 shorts); IR drop 6.72% (VDD) and 10.12% (VSS) against 2%; 421 scan-input
   pins over the slew limit, because nothing repairs the chains' wires after they are reordered, and 17 output
   registers over the capacitance limit; port skew 64.9 ps against 58.8 ps and clock slew at 16 pins.
 - The top's timing: setup -77.9 ps at SS on the slice views, and flat across the levels -207.4 ps setup and
@@ -96,5 +96,5 @@ SLVT share, the four-state check, flat timing, clock levels, utilization and the
 its miss in `signoff/pending`), and `make model`. Build outputs go to `build/`. `make signoff` from a clean checkout
 has not been timed end to end; its stages were timed one by one (8 threads for routing, 4 elsewhere): the slice
 takes about 40 minutes to its views (run 5: 33 minutes of detailed routing), the top 2 hours 50 minutes to GDS
-(run 7: 2 hours 37 minutes in the route stage), the top's sign-off run about 25 minutes at `-j 8`, and the own
+(run 7: 2 hours 37 minutes in the route stage), the slice's sign-off run 14 minutes at `-j 6` and the top's 41 minutes at `-j 8`, most of it DRC, and the own
 checks about 25 minutes, most of it the power ratio's simulation builds.
