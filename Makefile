@@ -21,7 +21,8 @@ RTL_fpr_top := $(if $(wildcard design.json),$(call json_files,design.json),$(wil
 SDC_fpr_slice := constraints/fpr_slice.func.sdc constraints/fpr_environment.tcl
 SDC_fpr_top := constraints/fpr_top.func.sdc constraints/fpr_environment.tcl
 VIEWS_fpr_top := $(BUILD)/fpr_slice/views/fpr_slice.lef \
-  $(foreach corner,SS TT FF,$(BUILD)/fpr_slice/views/fpr_slice_$(corner).lib)
+  $(foreach corner,SS TT FF,$(BUILD)/fpr_slice/views/fpr_slice_$(corner).lib) \
+  $(BUILD)/fpr_slice/views/fpr_slice_SS.insertion
 VIEW_STAGE ?= 6_final
 GDS_fpr_top := $(BUILD)/fpr_slice/6_final.gds
 
@@ -91,6 +92,7 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views.stamp
 	$$(call run_stage,$(1),views_lef,BLOCK=$(1) STAGE=$$(VIEW_STAGE) $$(OPENROAD) flow/stages/views.tcl)
 $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/views.stamp
 	$$(call run_stage,$(1),views_$$*,BLOCK=$(1) STAGE=$$(VIEW_STAGE) CORNER=$$* SDC_FILES="$$(word 1,$$(SDC_$(1)))" $$(OPENROAD) flow/stages/views.tcl)
+$(BUILD)/$(1)/views/$(1)_%.insertion: $(BUILD)/$(1)/views/$(1)_%.lib ;
 
 $(2)-synth: $(BUILD)/$(1)/1_synth.v
 $(2)-floorplan: $(BUILD)/$(1)/2_floorplan.odb

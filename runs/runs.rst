@@ -240,6 +240,28 @@ synthesized. Hold is reported once the clock tree exists.
      - 350 markers, 38 shorts
      -
      -
+   * - 8
+     - top
+     - 3c0c506, corrected slice views, tables 6 um east
+     - clock tree
+     - +8.9
+     - 0
+     -
+     -
+     -
+     - 8,988
+     - 88.5%
+   * - 8
+     - top
+     - 3c0c506
+     - global route (stopped, not converging)
+     -
+     -
+     -
+     - not removed after over 100 extra iterations
+     -
+     -
+     -
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.

@@ -130,15 +130,65 @@ slice's timing view. The worst flat path starts at ``u_slice0/res_valid`` at 758
 clocked at 496 ps. The view's figure falls short of the slice's real insertion delay, and the balancing should
 take the slice registers' arrival from the slice's own database instead.
 
+Slice views without wire parasitics
+-----------------------------------
+
+Reading the slice's view session again showed why the view's insertion delay fell short. The views step ran
+``extract_parasitics`` on the final database and wrote the timing model straight after it, but extraction alone
+does not annotate the timer, so every view was written without wire parasitics. In that session the slice's
+registers arrived 269.7 ps after its clock pin at SS. With the final stage's SPEF read back they arrive at 337.0 ps,
+which agrees with the slice's own sign-off run (358.4 ps with its port driver) and with flat timing. The clock
+tree paths of the SS view rose from 312.6 to 343.7 ps. The views step now reads the SPEF back and also writes the
+registers' mean arrival for each corner (``fpr_slice_SS.insertion``), which the top's balancing now uses in place
+of the mean of the view's shortest and longest clock paths (174.6 and 312.6 ps, the shortest being a macro's early
+clock). The final stage's timing report had the same fault and now reads its SPEF back for each corner.
+
+Run 7's top was timed by sign-off against those optimistic views, so its hierarchical slack (-77.9 ps setup) is
+optimistic too. The flat figures above do not depend on the views.
+
+Run 8, to global route
+----------------------
+
+Run 8 rebuilt the top on the corrected views with the tree balanced against the registers' measured insertion
+delay, and with the rule tables 6 um further east (``rule_offset_um`` 26, so that the ingress strip's 951 um2 of
+cells would sit near the placement density). It was judged at the tree and at global route, not routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 7
+     - run 8
+   * - setup WNS after placement (ps)
+     - +91.0
+     - +59.4
+   * - setup WNS after the tree (ps)
+     - -6.2
+     - +8.9
+   * - slices' register mean at SS against the top's (ps, ``scripts/clock_levels``)
+     - +133 late (routed, extracted)
+     - 46 early (after the tree, estimated)
+   * - global routing's extra iterations to remove overflow
+     - 10
+     - over 100, stopped after 25 minutes
+
+The tree's offset between the levels fell to a third and changed sign. Global routing did not converge: it ran
+its 50 extra iterations twice and was stopped in the third round, so its congestion report was never written and
+the cause is not known. Moving the tables and the new views' timing both changed the placement, and one run cannot
+tell them apart. The tables are back at run 7's place (``rule_offset_um`` 20), the other changes stay, and the next
+run starts from the congestion map of a global route that finishes. ``global_route_repair_design`` has not run yet.
+
 Causes to fix in the next top run
 ---------------------------------
 
-- Congestion: give the ingress logic more room between the west edge and the rule tables (a larger
-  ``rule_offset_um``, or padding on the cells there), so that the strip is placed nearer the density target.
+- Congestion: give the ingress logic more room between the west edge and the rule tables, so that the strip is
+  placed nearer the density target. Moving the tables east (run 8) came with a global route that did not converge.
 - Electrical: the scan chains are reordered after the tree and nothing repairs the new wires. ``repair_design``
-  after the reorder, and on the output ports' registers, should clear the slew and capacitance misses.
-- Clock: balance the slice clock pins against the slice registers' measured arrival, not the view's insertion
-  delay; then rerun flat timing.
+  right after the reorder stopped OpenROAD with a segmentation fault (in ``dbModITerm::getParent`` under
+  ``repairDriver``), so the top now runs it at global route instead (``global_route_repair_design``), where the
+  output registers' long wires are seen too.
+- Clock: balance the slice clock pins against the slice registers' measured arrival (now written with the
+  views); then rerun flat timing.
 - IR: the top grid drops 6.7% and 10.1% around the rule tables and the spine's west end. The straps over the
   spine need a denser pitch or another layer.
 - Setup: the repair margin at global route (10 ps) did not cover detailed routing around the congested corner.

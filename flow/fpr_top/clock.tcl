@@ -9,9 +9,9 @@ estimate_parasitics -placement
 
 # BALANCE
 # The branches below the synthesized clock gates and the slices' clock pins are brought to the
-# registers' arrival by delay buffers, the slices counting the insertion delay of their own view
+# registers' arrival by delay buffers, the slices counting their registers' insertion delay
 balance_gated_groups $clock_port $gate_balance_share $clock_balance_tolerance_ps $clock_delay_buffer
-set slice_insertion [block_insertion_ps [lindex [glob build/$slice_master/views/${slice_master}_SS.lib] 0]]
+set slice_insertion [block_insertion_ps build/$slice_master/views/${slice_master}_SS.insertion]
 balance_block_clocks $clock_port $slice_insertion $clock_balance_tolerance_ps $clock_delay_buffer
 lassign [attach_macro_clocks $macro_clocks $macro_clock_lead_ps $macro_group_um $clock_root_buffer \
   $macro_leaf_buffer] target measured

@@ -325,7 +325,7 @@ proc balance_gated_groups {clock share tolerance_ps delay_master} {
       set clock_input [$gate findITerm CLK]
       lassign [$gate getLocation] x y
       for {set stage 0} {$stage < $stages} {incr stage} {
-        set name "[string trim [$gate getName] _]_delay_${pass}_$stage"
+        set name "gate_[string trim [$gate getName] _]_delay_${pass}_$stage"
         set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $delay_master] $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -363,23 +363,18 @@ proc balance_gated_groups {clock share tolerance_ps delay_master} {
 }
 
 # Mean of the clock tree's shortest and longest path inside a hardened block, from its view
-proc block_insertion_ps {liberty_file} {
-  set channel [open $liberty_file]
-  set text [read $channel]
+proc block_insertion_ps {insertion_file} {
+  set channel [open $insertion_file]
+  set value [string trim [read $channel]]
   close $channel
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)}]
-    if {![regexp $pattern $text -> value]} {
-      error "$liberty_file gives no $kind"
-    }
-    lappend values $value
+  if {![string is double -strict $value]} {
+    error "$insertion_file holds no insertion delay"
   }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $value
 }
 
 # Each hardened block's clock pin gets a chain of delay buffers, so that its registers arrive with
-# the top's mean by the insertion delay of its view. One stage goes in first to measure the stage delay,
+# the top's mean by the registers' insertion delay written with its views. One stage goes in first to measure the stage delay,
 # and a last pass trims what the second left.
 proc balance_block_clocks {clock insertion_ps tolerance_ps delay_master} {
   set target [mean_register_arrival_ps]

@@ -42,5 +42,8 @@ write_def $out_dir/6_final.def
 # PARASITICS AND REPORTS
 extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
 source flow/$block_name/eco.tcl
 report_stage 6_final

@@ -15,6 +15,9 @@ global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/
 # The repair runs on the global routes' parasitics, and the nets that it changes are routed again
 # afterwards
 estimate_parasitics -global_routing
+if {[info exists global_route_repair_design] && $global_route_repair_design} {
+  repair_design
+}
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold_paths $hold_margin_ps
 detailed_placement

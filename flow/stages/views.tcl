@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
+source flow/lib/clock.tcl
 set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 set out_dir build/$block_name
@@ -34,10 +35,17 @@ if {![info exists ::env(CORNER)]} {
 set corner $::env(CORNER)
 set ::timing_view 1
 load_stage $stage [list $corner]
+# The final stage's SPEF is read back, since extract_parasitics alone leaves the timer without wire
+# parasitics
 if {$stage eq "6_final"} {
-  extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
+  read_spef $out_dir/6_final.spef
 } else {
   estimate_parasitics -placement
 }
+# The registers' mean clock arrival from the clock pin, which the top balances its clock pin
+# against. The view's clock tree paths span the macros' early clocks as well.
+set channel [open $out_dir/views/${design}_$corner.insertion w]
+puts $channel [format %.1f [mean_register_arrival_ps]]
+close $channel
 write_timing_model -library_name ${design}_$corner $out_dir/views/${design}_$corner.lib.tmp
 file rename -force $out_dir/views/${design}_$corner.lib.tmp $out_dir/views/${design}_$corner.lib

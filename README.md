@@ -23,7 +23,7 @@ with 350 router markers. Figures that rest on the typical-only macro views are e
 | throughput at least 2.38 G fragments/s | 2.417 Gfps | sign-off bench run `workload`, slice configuration |
 | header to PSID at most 10 cycles | 10 cycles | sign-off bench run `latency` |
 | clk_core 1.176 ns at SS with OCV, slice | setup +29.2 ps at SS, hold +2.6 ps at FF, both modes | run 5, whole sign-off run |
-| clk_core 1.176 ns at SS with OCV, top | setup -77.9 ps at SS (349 endpoints), hold -4.9 ps, against the slice's views; flat across the levels setup -207.4 ps, hold -64.9 ps; not met | run 7, whole sign-off run and `scripts/flat_timing` |
+| clk_core 1.176 ns at SS with OCV, top | setup -77.9 ps at SS (349 endpoints), hold -4.9 ps, against slice views that lacked wire parasitics (optimistic); flat across the levels setup -207.4 ps, hold -64.9 ps; not met | run 7, whole sign-off run and `scripts/flat_timing` |
 | table read cycle without an added cycle | met, no added stage | run 5 |
 | slice utilization 52% | 52.1% at the floorplan (the outline); 55.1% routed; not met | run 5, `scripts/utilization` |
 | channels between slices at most 12 um | 11.916 um | run 7, `scripts/utilization` |
@@ -47,8 +47,11 @@ Open, each listed in `signoff/pending` or in the sign-off run's report (runs/top
   pins over the slew limit, because nothing repairs the chains' wires after they are reordered, and 17 output
   registers over the capacitance limit; port skew 64.9 ps against 58.8 ps and clock slew at 16 pins.
 - The top's timing: setup -77.9 ps at SS on the slice views, and flat across the levels -207.4 ps setup and
-  -64.9 ps hold, because the slices' registers are clocked about 130 ps after the top's mean: the tree balanced the
-  slice clock pins against the views' insertion delay, which falls short of the slice's own.
+  -64.9 ps hold, because the slices' registers are clocked about 130 ps after the top's mean. The slice's views
+  had been written without wire parasitics, so both their arcs and the insertion delay that the top's tree
+  balanced against were short. The views step is fixed and now also writes the registers' measured insertion
+  delay; the top has not been routed on the corrected views yet: run 8 brought the levels' offset from 133 ps late to
+  46 ps early after the tree, but its global route did not converge and was stopped (runs/top_final.rst).
 - Mutants: the slice catches 24 of 30 against 26 (the top 27); five survivors leave the ports unchanged in every
   run and seed tried, and the sixth changes only cycles whose order the specification leaves free.
 - Slice utilization: 55.1% routed against 52%.
