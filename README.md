@@ -15,8 +15,9 @@ and the spine covered by its cells and fill. The routed slice of run 5 is in
 ## Targets and results
 
 Figures come from the runs named in [runs/runs.rst](runs/runs.rst). The RTL is frozen at 3c0c506. Run 5 (slice) and
-run 7 (top) are built by the flow as committed at 7ec87f6; run 7's detailed routing stopped at its bound of 20 passes
-with 350 router markers. Figures that rest on the typical-only macro views are estimates.
+run 7 (top) were built by the flow as committed at 7ec87f6; run 7's detailed routing stopped at its bound of 20 passes
+with 350 router markers. The flow has changed since (views with wire parasitics, the top's clock balancing, repair at
+the top's global route), and the top has not been rebuilt on it. Figures that rest on the typical-only macro views are estimates.
 
 | target (the specification's) | result | from |
 |---|---|---|
