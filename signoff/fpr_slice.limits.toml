@@ -24,3 +24,8 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+[[goal]]
+figure = "die_area_um2"
+min = 13400
+max = 14400

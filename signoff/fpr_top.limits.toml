@@ -74,3 +74,8 @@ min = 2.38
 [[goal]]
 figure = "bench_max_psid_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+min = 74000
+max = 81500

@@ -23,13 +23,19 @@ set row_width [expr {[llength $table_macros] * $table_width + $pair_count * $tab
   + $park_gap_um + [llength $park_macros] * $park_width}]
 set core_width [snap_up $row_width $site_width]
 
-# Taps: an end cap at each end of a row and a checkerboard at the tap distance
+# The core's height holds the routed area (cells with taps, and macros) at the utilization target,
+# over the macro row's width. The routed area is a setting derived from a routed run (the plan's
+# outline table); without it the height comes from the synthesized area and an estimate of the taps.
 lassign [cell_areas] cell_area macro_area
 set tap_area [master_area_um2 [[ord::get_db] findMaster $tap_cell]]
 set first_height [expr {($cell_area + $macro_area) / $utilization_target / $core_width}]
 set tap_estimate [expr {$first_height / $row_height * (2 + $core_width / (2 * $tap_distance_um)) * $tap_area}]
-set core_height [snap_up [expr {($cell_area + $tap_estimate + $macro_area) / $utilization_target / $core_width}] \
-  [expr {2 * $row_height}]]
+if {[info exists routed_area_um2]} {
+  set core_height [snap_up [expr {$routed_area_um2 / $utilization_target / $core_width}] [expr {2 * $row_height}]]
+} else {
+  set core_height [snap_up [expr {($cell_area + $tap_estimate + $macro_area) / $utilization_target / $core_width}] \
+    [expr {2 * $row_height}]]
+}
 
 set core_right [expr {$core_origin_um + $core_width}]
 set core_top [expr {$core_origin_um + $core_height}]

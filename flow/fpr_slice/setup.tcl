@@ -20,6 +20,9 @@ set port_buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
 set utilization_target 0.52
+# Routed cells with taps, and macros, in um2, from run 5 (6,881) with the functional hold margin
+# raised from 10 to 16 ps (about 20 um2 more)
+set routed_area_um2 6900
 set table_master fakeregfile_128x64
 set park_master fakeram_256x64
 set table_pair_gap_um 8.0                ;# bank select, compare and hold buffers of one half
@@ -63,9 +66,13 @@ set clock_cluster_diameter_um 40
 set macro_clock_lead_ps 80             ;# table clocks ahead of the registers at SS
 set macro_group_um 4                   ;# one leaf buffer for each macro, since a clock pin loads 25 fF
 set macro_leaf_buffer BUFx12_ASAP7_75t_L
+set gate_balance_share 0.5             ;# gated branches are delayed up to the median register's arrival
+set clock_balance_tolerance_ps 15
+set clock_delay_buffer BUFx2_ASAP7_75t_L
 set test_controls {scan_en test_mode}
 set setup_margin_ps 10
-set hold_margin_ps 10                   ;# a flat run reads hold inside the block a few ps worse
+set hold_margin_ps 16                   ;# a flat run reads hold inside the block 4 to 6 ps worse than alone
+set shift_hold_margin_ps 10             ;# 3,352 of 5,532 hold cells at 16 ps ended on SI pins
 set hold_buffer_percent 40              ;# the tree skew between gated and free branches costs hold buffers
 
 # ROUTING AND FILL

@@ -7,6 +7,12 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter_um -balance_levels -repair_clock_nets -dont_use_dummy_load
 estimate_parasitics -placement
 
+# LONG LEAVES
+# Run 7's tree hung the reset synchronizer and the register block in the south channel on a spine leaf
+# 117 um away (clock slew 164 ps at 16 pins)
+repair_clock_nets -max_wire_length $clock_max_wire_um
+estimate_parasitics -placement
+
 # BALANCE
 # The branches below the synthesized clock gates and the slices' clock pins are brought to the
 # registers' arrival by delay buffers, the slices counting their registers' insertion delay

@@ -64,7 +64,7 @@ add_pdn_stripe -grid core -layer [lindex $strap_layers 0] -width 0.12 -spacing 0
 add_pdn_stripe -grid core -layer [lindex $strap_layers 1] -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch 10.8 -offset 1.6
 foreach layer $power_layers {
-  add_pdn_stripe -grid core -layer $layer -width $power_strap_width_um -spacing 2.0 \
+  add_pdn_stripe -grid core -layer $layer -width $power_strap_width_um -spacing $power_strap_spacing_um \
     -pitch $power_strap_pitch_um -offset 2.0
 }
 add_pdn_connect -grid core -layers $rail_layers
@@ -77,8 +77,13 @@ add_pdn_connect -grid core -layers $power_layers -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -halo [lrepeat 4 $macro_halo_um]
 add_pdn_connect -grid slices -layers [list M7 [lindex $power_layers 0]] -cut_pitch {0.078 0.078}
+# The rule tables draw their current through M4 rails at the spine's west end, where run 7 dropped most,
+# so the M5 straps over them are five times as dense as the core's
 define_pdn_grid -name rule_tables -voltage_domains CORE -macro -cells $rule_master -halo [lrepeat 4 $macro_halo_um]
+add_pdn_stripe -grid rule_tables -layer [lindex $strap_layers 0] -width 0.12 -spacing 0.072 \
+  -pitch $macro_strap_pitch_um -offset 0.3
 add_pdn_connect -grid rule_tables -layers [list M4 [lindex $strap_layers 0]]
+add_pdn_connect -grid rule_tables -layers $strap_layers
 pdngen
 
 # PINS

@@ -17,11 +17,12 @@ set abc_load_ff 3.898
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
 set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set port_buffer_cell {BUFx2_ASAP7_75t_L A Y}
+set port_buffers {-outputs}             ;# input registers stand at their pins, within the 530 ps input budget
 
 # FLOORPLAN
 set slice_master fpr_slice
 set slice_orientations {R0 MY MX R180}
-set spine_height_um 60.0
+set spine_height_um 68.0                ;# 776 ingress pins take 63% of the west edge's M4 and M6 slots
 set channel_width_um 11.9               ;# the specification's 12 less the macro placer's track snap
 set core_margin_um 2.16
 set rule_master fakeram7_256x32
@@ -43,8 +44,10 @@ set rail_layers {M1 M2}
 set strap_layers {M5 M6}
 set power_layers {M8 M9}
 set supply_pin_layer M9
-set power_strap_width_um 1.6
-set power_strap_pitch_um 21.6
+set power_strap_width_um 2.0             ;# the layers' maximum width
+set power_strap_pitch_um 7.2            ;# run 7 dropped 6.7% and 10.1% on 1.6 um straps at 21.6 um
+set power_strap_spacing_um 1.6
+set macro_strap_pitch_um 1.08
 
 # PLACEMENT
 set signal_layers {M2 M7}
@@ -62,6 +65,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter_um 40
+set clock_max_wire_um 60
 set macro_clock_lead_ps 80             ;# rule table clocks ahead of the registers at SS
 set macro_group_um 4                   ;# one leaf buffer for each rule table
 set macro_leaf_buffer BUFx12_ASAP7_75t_L

@@ -129,15 +129,29 @@ proc report_stage {stage} {
   puts [exec cat $out_dir/reports/$stage.txt]
 }
 
-# Hold repair with the test controls free, so that the shift paths through SI get their repair too.
-# A level may free delay cells for it, which give more delay for their area than buffers.
+# Hold repair of the functional paths at the level's margin, then of every path with the test controls
+# free, so that the shift paths through SI get their repair too, at the shift margin where a level sets
+# one. A level may free delay cells for it, which give more delay for their area than buffers.
 proc repair_hold_paths {margin_ps} {
   global test_controls hold_buffer_percent
-  unset_case_analysis [get_ports $test_controls]
   if {[info exists ::hold_cells]} {
     unset_dont_use $::hold_cells
   }
-  repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $hold_buffer_percent
+  set shift_margin_ps [expr {[info exists ::shift_hold_margin_ps] ? $::shift_hold_margin_ps : $margin_ps}]
+  if {$shift_margin_ps < $margin_ps} {
+    # The scan input's hold check stands at any scan_en, so the SI pins are left out of this pass only
+    set scan_inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend scan_inputs [sta::find_pin [$inst getName]/SI]
+      }
+    }
+    set_false_path -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $hold_buffer_percent
+    unset_path_exceptions -hold -to $scan_inputs
+  }
+  unset_case_analysis [get_ports $test_controls]
+  repair_timing -hold -hold_margin $shift_margin_ps -max_buffer_percent $hold_buffer_percent
   if {[info exists ::hold_cells]} {
     set_dont_use $::hold_cells
   }

@@ -23,7 +23,7 @@ stitch_scan_chains $scan_chains $asynchronous_inputs $scan_band_um $out_dir/repo
 # leave scan_en driving every SE pin unbuffered; they are freed for this step.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $test_controls]
-buffer_ports -inputs -outputs
+buffer_ports {*}[expr {[info exists port_buffers] ? $port_buffers : {-inputs -outputs}}]
 repair_design
 set_case_analysis 0 [get_ports $test_controls]
 

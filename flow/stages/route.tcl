@@ -8,8 +8,20 @@ set_thread_count $route_threads
 load_stage 4_cts {SS FF}
 
 # GLOBAL ROUTE
+# Overflow is allowed after a bounded number of extra iterations, so that the route always ends and
+# writes its congestion map. A route with overflow stops the stage before repair and detailed routing.
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-global_route -congestion_iterations 50 -congestion_report_file $out_dir/reports/5_route_congestion.rpt -verbose
+set congestion_report $out_dir/reports/5_route_congestion.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report -verbose
+set overflow_cells 0
+if {[file exists $congestion_report]} {
+  set overflow_cells [regexp -all {<item>} [exec cat $congestion_report]]
+}
+if {$overflow_cells > 0} {
+  write_stage 5_grt_overflow
+  error "global route: $overflow_cells congested cells left, see $congestion_report"
+}
 
 # REPAIR ON GLOBAL ROUTES
 # The repair runs on the global routes' parasitics, and the nets that it changes are routed again
@@ -25,6 +37,9 @@ check_placement -verbose
 global_connect
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_stage 5_grt
+write_stage 5_grt
 
 # DETAILED ROUTE
 # A level may bound the router's passes, so that a slow tail still leaves a database to judge
