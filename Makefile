@@ -134,6 +134,24 @@ utilization:
 power-ratio:
 	scripts/power_ratio --pending signoff/pending fpr_slice fpr_top
 
+# PICTURES
+# The titles name the runs that built the databases, e.g. make pictures SLICE_RUN="run 5" TOP_RUN="run 7". A
+# congestion picture needs the report that global routing writes only while overflow is left.
+PYTHON_EXE ?= python3
+PICTURE = $(PYTHON_EXE) scripts/picture.py
+.PHONY: pictures congestion-picture
+pictures:
+	@test -n "$(SLICE_RUN)" -a -n "$(TOP_RUN)" || { echo "pictures: name the runs with SLICE_RUN and TOP_RUN"; exit 1; }
+	$(PICTURE) layout $(BUILD)/fpr_slice/6_final.def --power M5 M6 M7 \
+	  --title "fpr_slice, $(SLICE_RUN), routed (6_final)" --png $(BUILD)/pictures/fpr_slice_final.png
+	$(PICTURE) layout $(BUILD)/fpr_top/6_final.def --lef $(BUILD)/fpr_slice/views/fpr_slice.lef --power M8 M9 \
+	  --signal M2 M3 M4 M5 M6 M7 --title "fpr_top, $(TOP_RUN), routed (6_final)" --png $(BUILD)/pictures/fpr_top_final.png
+congestion-picture:
+	@test -n "$(LEVEL)" -a -n "$(RUN)" || { echo "congestion-picture: give LEVEL (fpr_slice or fpr_top) and RUN"; exit 1; }
+	$(PICTURE) congestion $(BUILD)/$(LEVEL)/6_final.def $(if $(filter fpr_top,$(LEVEL)),--lef $(BUILD)/fpr_slice/views/fpr_slice.lef) \
+	  --report $(or $(REPORT),$(BUILD)/$(LEVEL)/reports/5_route_congestion.rpt) \
+	  --title "$(LEVEL), $(RUN), global route (5_route)" --png $(BUILD)/pictures/$(LEVEL)_congestion.png
+
 # CI
 # $(call check_place,SDC,LOG): the timer's warnings of constraints that match nothing count as errors
 check_place = (BLOCK=fpr_slice SDC_FILES=$(1) $(OPENROAD) flow/stages/check_place.tcl 2>&1 | tee $(2) | \

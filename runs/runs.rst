@@ -285,6 +285,7 @@ Records
    top_final
    top_power_ratio
 
-The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` are drawn by ``scripts/picture.py`` from the DEF of
-runs 2 and 3 after placement. ``fpr_slice_place_worst_path.txt`` and ``fpr_top_place_worst_path.txt`` are the first
+The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
+the DEF of runs 2 and 3 after placement. ``fpr_slice_run5_final.png`` and ``fpr_top_run7_final.png`` are drawn by
+``make pictures`` from the routed DEF of runs 5 and 7. ``fpr_slice_place_worst_path.txt`` and ``fpr_top_place_worst_path.txt`` are the first
 path of each level's placement timing report, copied unchanged.

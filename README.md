@@ -6,11 +6,12 @@ per-pipe ingress with a CRC-16 hash and a rule-table read, a 4x4 steering crossb
 (each a 2-way, 512-entry fragment table rebanked onto eight 128x64 two-port macros, a 256-entry park store and a
 sweeper), a 4x4 return crossbar and a register port on its own 100 MHz clock.
 
-![Routed top: four slices around the spine, rule tables at its west end](runs/fpr_top_final.png)
+![Routed top of run 7: four slices around the spine, rule tables at its west end](runs/fpr_top_run7_final.png)
 
-The picture is the routed top of run 7 in [runs/runs.rst](runs/runs.rst), with the slices drawn as their abstracts
-and the spine covered by its cells and fill. The routed slice of run 5 is in
-[runs/fpr_slice_final.png](runs/fpr_slice_final.png).
+The picture is the routed top of run 7 in [runs/runs.rst](runs/runs.rst), with the slices drawn as their abstracts.
+The colour in the spine and the channels is the standard-cell area per 2.7 um bin, the hatch darkens where the top's
+signal wiring is denser, and the M8 and M9 straps lie over both. The routed slice of run 5, with its M5 to M7 straps,
+is in [runs/fpr_slice_run5_final.png](runs/fpr_slice_run5_final.png).
 
 ## Targets and results
 
@@ -26,7 +27,7 @@ the top's global route), and the top has not been rebuilt on it. Figures that re
 | clk_core 1.176 ns at SS with OCV, slice | setup +29.2 ps at SS, hold +2.6 ps at FF, both modes | run 5, whole sign-off run |
 | clk_core 1.176 ns at SS with OCV, top | setup -77.9 ps at SS (349 endpoints), hold -4.9 ps, against slice views that lacked wire parasitics (optimistic); flat across the levels setup -207.4 ps, hold -64.9 ps; not met | run 7, whole sign-off run and `scripts/flat_timing` |
 | table read cycle without an added cycle | met, no added stage | run 5 |
-| slice utilization 52% | 52.1% at the floorplan (the outline); 55.1% routed; not met | run 5, `scripts/utilization` |
+| slice utilization 52% (51% to 52% routed) | 52.1% at the floorplan (the outline); 55.1% routed; not met | run 5, `scripts/utilization` |
 | channels between slices at most 12 um | 11.916 um | run 7, `scripts/utilization` |
 | SLVT at most 32% of cells | 5.77% over the block, 7.86% slice, 1.87% top | `scripts/slvt_share` on runs 5 and 7 |
 | static IR drop within 3% (1% slice, 2% top) | slice 0.82%; top VDD 6.72%, VSS 10.12%, not met (estimates, typical-only macro views) | runs 5 and 7, sign-off |
@@ -48,14 +49,15 @@ Open, each listed in `signoff/pending` or in the sign-off run's report (runs/top
   pins over the slew limit, because nothing repairs the chains' wires after they are reordered, and 17 output
   registers over the capacitance limit; port skew 64.9 ps against 58.8 ps and clock slew at 16 pins.
 - The top's timing: setup -77.9 ps at SS on the slice views, and flat across the levels -207.4 ps setup and
-  -64.9 ps hold, because the slices' registers are clocked about 130 ps after the top's mean. The slice's views
+  -64.9 ps hold, because the slices' registers are clocked 115 to 137 ps after the top's mean at SS (55 to 68 ps at
+  FF, against the 15 ps balancing tolerance that `scripts/clock_levels` holds them to). The slice's views
   had been written without wire parasitics, so both their arcs and the insertion delay that the top's tree
   balanced against were short. The views step is fixed and now also writes the registers' measured insertion
   delay; the top has not been routed on the corrected views yet: run 8 brought the levels' offset from 133 ps late to
   46 ps early after the tree, but its global route did not converge and was stopped (runs/top_final.rst).
 - Mutants: the slice catches 24 of 30 against 26 (the top 27); five survivors leave the ports unchanged in every
   run and seed tried, and the sixth changes only cycles whose order the specification leaves free.
-- Slice utilization: 55.1% routed against 52%.
+- Slice utilization: 55.1% routed against the window of 51% to 52%.
 - The ECO stage passes the routed database through unchanged at both levels: its incremental detailed route adds
   markers instead of clearing them (runs/top_final.rst).
 - The SDC limits no clock-path slew, so that own check is not needed; sign-off's clocks check passed at the slice
@@ -95,6 +97,8 @@ clock-level and utilization checks, and `signoff run --early` on the placed slic
 clean clone with an empty HOME it took 12 minutes, with a routing run beside it.
 
 Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-views` and `make top-views`,
+`make pictures` (the layout pictures, with `SLICE_RUN` and `TOP_RUN` naming the runs in their legends),
+`make congestion-picture` (a level's congestion map from its global route's report),
 `make signoff` (both levels to GDS, a whole sign-off run of each, then `make own-checks`: scan shift at both levels,
 SLVT share, the four-state check, flat timing, clock levels, utilization and the idle-to-full power ratio, each filing
 its miss in `signoff/pending`), and `make model`. Build outputs go to `build/`. `make signoff` from a clean checkout
