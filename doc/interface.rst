@@ -480,7 +480,8 @@ in their own domains. In test mode the synchronizers are bypassed.
        and counters return to their reset values, E returns to 0
    * - ``rst_core_n`` rises
      - each slice clears its table (128 cycles) and the top clears its rule tables (256 cycles); ``ingP_ready`` stays
-       low and register accesses wait until both walks are done. Every rule is then invalid
+       low and register accesses wait until both walks are done. Every rule and every table entry is then invalid,
+       whatever the memories held before the reset, so a lookup of any key misses until the key is inserted
    * - ``rst_reg_n`` low
      - the register side returns to idle with ``reg_ack`` low; an access in progress is abandoned, and a write takes
        effect only if the core side had started it. The core side, traffic and tables are unaffected

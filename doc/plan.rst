@@ -709,6 +709,13 @@ from :doc:`interface`. Its runs, and the finding of the design review that each 
 the 10-cycle bound, and ``idle`` gives the idle power window. Sign-off repeats the runs on the synthesized and final
 netlists.
 
+The macro models in ``sim/`` load their whole array with random words, or with all ones, when the bench asks for it.
+The ``resets`` run does so in every core reset and the ``registers`` run in its power-up reset, once the reset has taken
+hold, so the clearing walks start from an arbitrary memory state. After the power-up reset and the two core resets in
+traffic, the ``resets`` run offers an unfragmented header over each of the 256 rules, which must all give NO_RULE.
+After the power-up reset and the reset from all ones it also sends two datagrams into every set of every slice, whose non-first fragments must hit, so a
+way that the walk left valid shows as an eviction or a DROP_NO_WAY.
+
 Open items
 ----------
 

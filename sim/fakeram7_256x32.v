@@ -1,4 +1,6 @@
 // Behavioural model of the fakeram7_256x32 macro.
+`include "sim/fpr_memory_fill_pkg.svh"
+
 module fakeram7_256x32 (
   input  wire        clk,
   input  wire        ce_in,
@@ -21,5 +23,12 @@ module fakeram7_256x32 (
       rd_out <= 32'bx;
     end
   end
+
+  // TEST FILL
+  // Simulators may wake this block at time zero, when requests is still 0.
+  always @(fpr_memory_fill_pkg::requests)
+    if (fpr_memory_fill_pkg::requests != 0)
+      for (int i = 0; i < 256; i++)
+        mem[i] = fpr_memory_fill_pkg::all_ones ? {32{1'b1}} : $urandom();
 
 endmodule

@@ -1,4 +1,6 @@
 // Behavioural model of the fakeram_256x64 macro on its LEF pins.
+`include "sim/fpr_memory_fill_pkg.svh"
+
 module fakeram_256x64 (
     input             clk,
     input             ce_in,
@@ -16,5 +18,12 @@ module fakeram_256x64 (
     if (ce_in && !we_in)
       rd_out <= memory[addr_in];
   end
+
+  // TEST FILL
+  // Simulators may wake this block at time zero, when requests is still 0.
+  always @(fpr_memory_fill_pkg::requests)
+    if (fpr_memory_fill_pkg::requests != 0)
+      for (int i = 0; i < 256; i++)
+        memory[i] = fpr_memory_fill_pkg::all_ones ? {64{1'b1}} : {$urandom(), $urandom()};
 
 endmodule

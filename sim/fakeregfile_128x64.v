@@ -1,4 +1,6 @@
 // Behavioural model of the fakeregfile_128x64 macro on its LEF pins.
+`include "sim/fpr_memory_fill_pkg.svh"
+
 module fakeregfile_128x64 (
     input             rclk,
     input             ren_in,
@@ -24,5 +26,12 @@ module fakeregfile_128x64 (
     if (wen_in)
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
+
+  // TEST FILL
+  // Simulators may wake this block at time zero, when requests is still 0.
+  always @(fpr_memory_fill_pkg::requests)
+    if (fpr_memory_fill_pkg::requests != 0)
+      for (int i = 0; i < 128; i++)
+        memory[i] = fpr_memory_fill_pkg::all_ones ? {64{1'b1}} : {$urandom(), $urandom()};
 
 endmodule

@@ -1,4 +1,6 @@
 `timescale 1ns/1ps
+`include "sim/fpr_memory_fill_pkg.svh"
+
 module fpr_tb;
   import fpr_ref_pkg::*;
   import fpr_stim_pkg::*;
@@ -111,6 +113,8 @@ module fpr_tb;
   int unsigned passes_shadow [4];
   bit config_follows;
   bit watcher_running;
+  bit fill_on_reset;
+  bit fill_ones_next;
 
   initial begin
     core_period = 1.176;
@@ -163,6 +167,7 @@ module fpr_tb;
     // no transfer while the core is in reset, and none during the clearing walks
     if (!rst_core_n) begin
       core_low_edges++;
+      if (core_low_edges == 5 && fill_on_reset) fill_memories();
       if (core_low_edges >= 4) begin
         if (ing_ready !== 4'h0) model.fail($sformatf("ingP_ready %b high in core reset", ing_ready));
         if (egr_valid !== 4'h0) model.fail($sformatf("egrP_valid %b high in core reset", egr_valid));
@@ -209,6 +214,14 @@ module fpr_tb;
       else egr_ready[p] <= ($urandom_range(0, 99) < ready_percent[p]);
     end
   end
+
+  // MEMORY STATE
+  // Every macro array is loaded once the core's reset has taken hold, so the clearing walks start from it.
+  function automatic void fill_memories();
+    fpr_memory_fill_pkg::all_ones = fill_ones_next;
+    fpr_memory_fill_pkg::requests++;
+    fill_ones_next = 0;
+  endfunction
 
   // RESET EVENTS
   always @(negedge rst_core_n) core_reset_begins();
@@ -608,6 +621,8 @@ module fpr_tb;
     stall_limit = 20000;
     config_follows = 1;
     watcher_running = 0;
+    fill_on_reset = 0;
+    fill_ones_next = 0;
     ack_time = 0.0;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;

@@ -784,10 +784,12 @@
     logic [15:0] held_targets [$];
     logic [31:0] held;
     int epoch_start [4];
+    fill_on_reset = 1;
+    fill_ones_next = 1;
     power_up_bare(2.0 * minimum_reset_ns());
     all_ready();
 
-    // reset values, before the bench writes anything
+    // reset values, before the bench writes anything, from memories of all ones
     for (int i = 0; i < 256; i++) reg_check(16'h0400 + 16'(4 * i), $sformatf("RULE[%0d] after reset", i));
     reg_check(16'h0000, "ID");
     check_slice_registers();
@@ -930,7 +932,42 @@
       model.fail("a register access completed before the clearing walks could be done");
     wait_ready(4000);
     wait_offers(100);
+    every_rule_invalid();
     standard_rules();
+  endtask
+
+  // an unfragmented header over each rule index, which the walk has made invalid
+  task automatic every_rule_invalid();
+    for (int rule = 0; rule < 256; rule++)
+      offer(rule % 4, stim.whole(stim.key_for(-1, 0, 255), rule, 16'($urandom())), 0);
+    wait_offers(1000);
+  endtask
+
+  // Two datagrams into every set of every slice. A way that the walk left valid takes a way from them or evicts one,
+  // so one of the non-first fragments misses.
+  task automatic cleared_table_probe();
+    logic [87:0] keys [4][256][$];
+    logic [87:0] key;
+    logic [15:0] hash;
+    int missing;
+    missing = 4 * 256 * 2;
+    while (missing > 0) begin
+      key = {$urandom(), $urandom(), $urandom()};
+      hash = crc16(key);
+      if (keys[hash[15:14]][hash[7:0]].size() >= 2) continue;
+      keys[hash[15:14]][hash[7:0]].push_back(key);
+      missing--;
+    end
+    for (int set = 0; set < 256; set++) begin
+      for (int s = 0; s < 4; s++) begin
+        offer(s, stim.first(keys[s][set][0], 1 + $urandom_range(0, 6), 16'($urandom())), 0);
+        offer(s, stim.first(keys[s][set][1], 1 + $urandom_range(0, 6), 16'($urandom())), 0);
+        offer(s, stim.later(keys[s][set][0], 185, 0), 0);
+        offer(s, stim.later(keys[s][set][1], 185, 0), 0);
+      end
+    end
+    wait_offers(8000);
+    settle();
   endtask
 
   task automatic after_reg_reset();
@@ -957,8 +994,13 @@
     real low;
     low = minimum_reset_ns();
 
-    // from the power-up state, both resets at their minimum length
-    power_up(low);
+    // from the power-up state, both resets at their minimum length; every core reset starts from random memories
+    fill_on_reset = 1;
+    power_up_bare(low);
+    every_rule_invalid();
+    standard_rules();
+    usable_rules();
+    cleared_table_probe();
     traffic_on();
     cycles(1500);
 
@@ -981,10 +1023,13 @@
     after_reg_reset();
     cycles(1500);
 
-    // both together in the middle of traffic
+    // both together in the middle of traffic, from memories of all ones
     #($urandom_range(0, 1000) / 1000.0);
+    fill_ones_next = 1;
     both_reset_pulse(low);
     after_core_reset();
+    usable_rules();
+    cleared_table_probe();
     traffic_on();
     cycles(1000);
     generate_all(0);
