@@ -177,6 +177,9 @@ module fpr_tb;
       if (release_edges <= WALK_CYCLES && ing_ready !== 4'h0)
         model.fail($sformatf("ingP_ready %b high %0d cycles after core reset, before the walks can be done", ing_ready,
                              release_edges));
+      // the synchronizer holds the reset for two edges after the pin rises, except in test mode
+      if (release_edges <= 2 && !test_mode && egr_valid !== 4'h0)
+        model.fail($sformatf("egrP_valid %b high with the synchronized core reset still asserted", egr_valid));
       if (release_edges > WALK_CYCLES) walk_watch = 0;
     end
 
@@ -270,6 +273,8 @@ module fpr_tb;
       end
     end else begin
       reg_release_edges++;
+      if (reg_judging && reg_release_edges <= 2 && !test_mode && reg_ack !== 1'b0)
+        model.fail("reg_ack high with the synchronized register reset still asserted");
       if (reg_judging && reg_release_edges > 1) begin
         if (reg_ack === 1'b1 && !ack_previous && !req_previous) model.fail("reg_ack rose without reg_req");
         if (reg_ack === 1'b0 && ack_previous && req_previous && !ack_may_drop)
