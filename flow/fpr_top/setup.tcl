@@ -73,7 +73,7 @@ set gate_balance_share 0.5             ;# gated branches are delayed up to the m
 set clock_balance_tolerance_ps 15
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set test_controls {scan_en test_mode}
-set setup_margin_ps 10
+set setup_margin_ps 25                   ;# run 7 lost 88 ps from global route to sign-off
 set hold_margin_ps 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40              ;# the tree skew between gated and free branches costs hold buffers
@@ -81,7 +81,6 @@ set global_route_repair_design 1        ;# the reordered chains' wires (1.08 ns 
 
 # ROUTING AND FILL
 set route_threads 8
-set route_passes 20                     ;# run 6 took 4.5 min a pass from pass 5 on, with 228 markers left at pass 14
 set eco_hold_margin_ps 5
 set eco_repair 0                       ;# as in the slice: the incremental detailed route stalled there (DRT-1231)
 set routing_adjustment 0.15
