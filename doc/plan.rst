@@ -670,8 +670,44 @@ and is recorded in ``runs/``. The outline below is derived by ``flow/fpr_slice/f
    * - top die
      - 272.11 x 275.40 um, aspect ratio 1.01
 
-The slice's utilization rises to 55.1% after the clock tree, scan reordering and hold repair (run 5), which the
-outline allows for in its 52%. The taps came to about twice the estimate, which is why the floorplan reads 52.1%.
+The slice's utilization rose to 55.1% on the routed slice of run 5 (6,881 um2 of cells, taps and macros over
+12,482 um2), against the 52% that the outline was derived for. The taps came to about twice the estimate, and the
+tree, scan reordering and hold repair added 13% to the scanned cell area.
+
+Outline after the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We derive the slice's core height once more from the routed area at 52%, keeping the macro row's width. The routed
+area is set in ``flow/fpr_slice/setup.tcl`` (``routed_area_um2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - routed cells, taps and macros of run 5
+     - 6,881 um2
+   * - change for run 9: functional hold margin raised from 10 to 16 ps, shift paths kept at 10 ps
+     - about +20 um2
+   * - routed area for the outline
+     - 6,900 um2
+   * - slice core width (unchanged, the macro row)
+     - 123.61 um
+   * - slice core height, 6,900 / 0.52 / 123.61 rounded up to two rows
+     - 107.46 um
+   * - slice core and die (2.16 um margin)
+     - 123.61 x 107.46 um, 127.93 x 111.78 um (14,300 um2)
+   * - slice utilization routed (run 9)
+     - 51.95%
+   * - spine height (776 pins take 63% of the west edge's M4 and M6 slots)
+     - 68.04 um
+   * - top die
+     - 272.11 x 295.92 um (80,522 um2)
+
+The hold cells that run 5 carried were mostly on scan paths: of 5,532 hold cells that a 16 ps margin called for,
+3,352 ended on SI pins. The flow therefore repairs functional paths at 16 ps, which leaves the margin that flat
+timing takes from a block, and shift paths at 10 ps. Both dies lie inside the specification's outline goals
+(13,400 to 14,400 um2 for the slice, 74,000 to 81,500 um2 for the top).
 
 Top size
 ~~~~~~~~
