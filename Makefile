@@ -181,3 +181,4 @@ xcheck:
 	scripts/xcheck
 xcheck-selftest:
 	scripts/xcheck-selftest
+include mk/handoff.mk
