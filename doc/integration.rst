@@ -1,45 +1,68 @@
 Integration notes
 =================
 
-``fpr_top`` is delivered as one hard block with four copies of the hardened slice inside it. Its headers enter on the
-west edge and leave on the east edge, and the register port, the test pins, the clocks and the resets are on the south
-edge. Every port, field and register is specified in :doc:`interface`. These notes cover what chip integration must
-connect and provide.
+``fpr_top`` is delivered as one hard block, 272.106 x 275.40 um, with four copies of the hardened slice and the
+four rule-table macros inside it. Headers enter on the west edge and leave on the east edge. The register port, the
+test pins, the clocks and the resets enter on the south edge, in the channel between the two south slices. Every
+port, field and register is specified in :doc:`interface`. These notes cover what chip integration must connect and
+provide, and what the hand-off views contain.
 
-Connections
------------
+The design is not signed off. The views described here are written from the routed top of run 7 and the routed
+slice of run 5 (``runs/runs.rst``), and every figure below that comes from those runs will be replaced by the
+release run's. Figures that rest on the macros' typical-only views are estimates, and are marked so.
+
+Ports
+-----
+
+The pin positions of run 7 are in ``fpr_top.pins.csv`` and the floorplan DEF. Budgets are the time left outside the
+block and count from the mean clock arrival at the block's port registers. The block is timed with a BUFx2 driving
+each input and 5 fF on each output, and minimum delays are 0 ps. It meets hold for inputs that change at the clock
+edge, and its outputs change no earlier than that edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
+   * - interface
      - ports
-     - edge
-     - connect to
+     - pins
+     - side and layers
+     - clock
+     - budget outside the block
    * - ingress, pipe P = 0 to 3
-     - ``ingP_valid``, ``ingP_ready``, ``ingP_hdr[191:0]``
-     - west
-     - the pipe's header path after the upstream MAP rule lookup, fragments only
+     - ``ingP_valid``, ``ingP_hdr[191:0]`` in, ``ingP_ready`` out
+     - 776
+     - west, y 107.5 to 167.9 um, M4 and M6
+     - ``clk_core``
+     - inputs arrive at most 530 ps after the clock, ``ingP_ready`` leaves 470 ps
    * - egress, pipe P
-     - ``egrP_valid``, ``egrP_ready``, ``egrP_hdr[191:0]``
-     - east
-     - the same pipe's translation path
+     - ``egrP_valid``, ``egrP_hdr[191:0]`` out, ``egrP_ready`` in
+     - 776
+     - east, y 107.5 to 167.9 um, M4 and M6
+     - ``clk_core``
+     - outputs leave 470 ps, ``egrP_ready`` arrives at most 530 ps after the clock
    * - register port
-     - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
-     - south
-     - the chip's register bus bridge, on ``clk_reg``
+     - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]`` in, ``reg_ack``, ``reg_rdata[31:0]`` out
+     - 83
+     - south, x 130.6 to 140.9 um, M5 and M3
+     - ``clk_reg``
+     - 5 ns each way
    * - clocks and resets
      - ``clk_core``, ``rst_core_n``, ``clk_reg``, ``rst_reg_n``
-     - south, at the centre channel
-     - the chip's clock and reset controllers
+     - 4
+     - south, x 134.75 to 137.34 um, M5
+     -
+     - asynchronous, and bounded inside to one period of its own clock up to its synchronizer
    * - test
-     - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
-     - south
-     - the chip's scan controller, with ``scan_en`` and ``test_mode`` at 0 in functional operation
+     - ``scan_en``, ``test_mode``, ``scan_in[23:0]`` in, ``scan_out[23:0]`` out
+     - 50
+     - south, x 130.8 to 141.4 um, M3 and M5
+     - ``clk_core``, bit 23 ``clk_reg``
+     - in functional mode ``scan_in`` 530 ps and ``scan_out`` 470 ps, bit 23 5 ns each way
 
-Both header buses are valid/ready. A header transfers at an edge where valid and ready are both high, and the sender
-must hold ``ingP_valid`` and ``ingP_hdr`` until it does. ``egrP_ready`` may be held low for any time. The back-pressure
-then reaches ingress, where ``ingP_ready`` falls, and no header is dropped by it.
+In shift mode every port has 5 ns each way against its clock. Both header buses are valid/ready. A header transfers
+at an edge where valid and ready are both high, and the sender must hold ``ingP_valid`` and ``ingP_hdr`` until it
+does. ``egrP_ready`` may be held low for any time. The back-pressure then reaches ingress, where ``ingP_ready``
+falls, and no header is dropped by it.
 
 What the block expects of the chip
 ----------------------------------
@@ -50,47 +73,77 @@ What the block expects of the chip
   header whose offset is 0.
 - Ingress bits 191:158 are reserved and ignored. On egress, bits 191:158 and 109:106 are zero, and the context
   (bits 157:126) is returned unchanged.
-- Every accepted header leaves exactly once, on the pipe it arrived on. Dropped fragments are not discarded inside the
-  block but leave with codes 5 to 8 and a PSID of 0, and the chip decides what to do with them.
+- Every accepted header leaves exactly once, on the pipe it arrived on. Dropped fragments leave with codes 5 to 8 and a
+  PSID of 0, and the chip decides what to do with them.
 - Headers of different pipes, and of one pipe that go to different slices, can leave out of order. The ordering rules
   are given in :doc:`interface`.
-- Without contention a header leaves 10 cycles after it is accepted. A non-first fragment that is parked leaves when
-  its first fragment arrives, or with a drop code when its entry ages out.
+- Without contention a header leaves 10 cycles after it is accepted. A parked non-first fragment leaves when its first
+  fragment arrives, or with a drop code when its entry ages out.
 
 Clocks
 ------
 
+``clk_core`` runs at 850 MHz (1.176 ns) in functional mode and is the pipes' header clock. ``clk_reg`` runs at
+100 MHz and is asynchronous to it, with no phase relation needed. Both run at 10 ns in shift mode. Both clocks must
+run whenever either reset is asserted.
+
+The block's clock tree is built and balanced inside it. The chip delivers each clock to its pin and must place the
+logic that faces the block's ports in step with the block's port registers, which are clocked at the mean
+insertion delay below. The top's figures are the mean, earliest and latest arrival at its own registers from the clock
+pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, run 7). The slice's
+figure is the mean arrival at its registers from its own clock pin, written with its views (run 5, views rewritten
+with wire parasitics), and comes on top of the top's tree up to the slice's pin.
+
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - functional mode
-     - shift mode
-     - notes
-   * - ``clk_core``
-     - 850 MHz (1.176 ns)
-     - 100 MHz
-     - the pipes' header clock, against which ingress and egress are timed
-   * - ``clk_reg``
-     - 100 MHz
-     - 100 MHz
-     - asynchronous to ``clk_core``, with no phase relation needed
+   * - clock, level
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, top registers (mean, earliest to latest)
+     - 558.5 ps (503.9 to 633.1)
+     - 420.1 ps (379.1 to 474.0)
+     - 341.2 ps (307.9 to 383.6)
+   * - ``clk_reg``, top registers (mean, earliest to latest)
+     - 125.9 ps (116.0 to 130.2)
+     - 93.4 ps (86.8 to 96.8)
+     - 75.0 ps (70.4 to 78.0)
+   * - ``clk_core``, slice registers from the slice's pin (mean)
+     - 337.0 ps
+     - 251.2 ps
+     - 202.3 ps
 
-Both clocks must run whenever either reset is asserted.
+Run 7's tree balanced the slices' clock pins against an insertion delay that was too short, so at SS the slices'
+registers are clocked 723 to 744 ps after the top's ``clk_core`` pin against 604 ps for the top's own registers
+(``scripts/clock_levels`` on run 7, with a BUFx2 driving the pin). The Liberty views carry the top's side of that
+offset in their arcs. Flat timing across the levels misses as listed under `Open items`_.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_reg_n`` are active low. They may be asserted asynchronously to the clocks, and both edges
-take effect through two-flop synchronizers inside the block, so both clocks must run during a reset. Their minimum low times are given in :doc:`interface` as 16 ``clk_core`` cycles and 4 ``clk_reg``
-cycles for each reset. At the nominal clocks the ``clk_reg`` term binds, so each reset must stay low for at least
-40 ns.
+``rst_core_n`` and ``rst_reg_n`` are active low. They may be asserted asynchronously to the clocks, and both edges take
+effect through two-flop synchronizers in their own domains. The minimum low times, from :doc:`interface`, cover both
+synchronizers, the slice's registered reset, one gated clock edge and the return of the register crossing to idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - at the nominal clocks
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles and 4 ``clk_reg`` cycles
+     - 40 ns
+   * - ``rst_reg_n``
+     - 4 ``clk_reg`` cycles and 16 ``clk_core`` cycles
+     - 40 ns
 
 - A core reset loses every header in flight and every parked fragment without egress. The chip should stop ingress
   before asserting ``rst_core_n`` if that loss matters, because a header offered just before the reset takes hold can
   be accepted and then lost.
-- After ``rst_core_n`` rises, the slices clear their tables and the top clears its rule tables. ``ingP_ready`` stays low
-  and register accesses wait until both walks are done, which takes about 256 ``clk_core`` cycles (0.3 us).
+- After ``rst_core_n`` rises, the slices clear their tables and the top clears its rule tables. ``ingP_ready`` stays
+  low and register accesses wait until both walks are done, which takes 256 ``clk_core`` cycles (0.3 us).
 - Every rule is invalid after a core reset, so software must write the rule words again before headers can get a PSID.
   Until then headers get code NO_RULE in place of a PSID.
 - A register reset alone leaves traffic and tables untouched. An access in progress is abandoned, and a write then
@@ -108,81 +161,287 @@ and ignores writes.
 Each phase crosses a two-flop synchronizer, so an access takes a few ``clk_reg`` cycles, and longer while a walk holds
 the acknowledge. A write to ``RULE[i]`` is written to all four rule-table copies together and holds ingress back on
 every pipe while it uses their ports. After reset, software writes the 256 rule words and, where the default entry
-lifetime of 1.23 to 2.47 ms does not suit, ``SWEEP_INTERVAL`` and ``EPOCH_PASSES`` of each slice. An entry lives between
-one and two epoch periods of 256 x ``SWEEP_INTERVAL`` x ``EPOCH_PASSES`` cycles.
-
-Timing at the boundary
-----------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - clock
-     - budget outside the block
-   * - ``ingP_valid``, ``ingP_hdr``, ``egrP_ready``
-     - ``clk_core``
-     - arrive at most 530 ps after the clock
-   * - ``ingP_ready``, ``egrP_valid``, ``egrP_hdr``
-     - ``clk_core``
-     - 470 ps left to the next edge
-   * - ``reg_*`` inputs and outputs
-     - ``clk_reg``
-     - 5 ns each way
-   * - every port in shift mode
-     - either clock
-     - 5 ns each way
-
-The block is timed with a BUFx2 driving each input and a 5 fF load on each output. Budgets count from the mean clock
-arrival at the block's port registers, and the chip's clock tree must deliver ``clk_core`` to the block in step with
-the registers that it faces. Minimum delays are 0 ps. The block meets hold for inputs that change at the clock edge,
-and its outputs change no earlier than that edge.
+lifetime of 1.23 to 2.47 ms does not suit, ``SWEEP_INTERVAL`` and ``EPOCH_PASSES`` of each slice.
 
 Scan
 ----
 
-The block has 24 chains, one ``scan_in`` and ``scan_out`` bit each.
+The block has 24 full-scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chain lengths and polarities are
+those that ``scripts/scan_shift`` traced and shifted through on run 7, every chain returning after its length.
 
 .. list-table::
    :header-rows: 1
 
    * - bits
      - chain
+     - clock
+     - flops
+     - polarity out
    * - 4s + c (s = 0 to 3, c = 0 to 3)
-     - chain c of slice s
-   * - 16 to 22
+     - chain c of slice s, wired straight to the slice's own scan ports
+     - ``clk_core``
+     - 1,239 each
+     - inverted
+   * - 16 to 21
      - the top's ``clk_core`` chains
+     - ``clk_core``
+     - 1,680 each
+     - true
+   * - 22
+     - the top's last ``clk_core`` chain
+     - ``clk_core``
+     - 1,675
+     - inverted
    * - 23
      - the top's ``clk_reg`` chain
+     - ``clk_reg``
+     - 85
+     - inverted
 
-Every flop is a scan flop with an inverting output (ASAP7 SDFH), so each chain inverts once per flop. Chains stay
-within one clock domain. Shift runs at 10 ns on both clocks with ``scan_en`` and ``test_mode`` at 1. In test mode the
-reset synchronizers are bypassed, so both resets act directly from their pins, and every clock gate passes the clock
-while ``scan_en`` is high. The tester must hold both resets inactive while it shifts, because in test mode a reset
-pin reaches the ready, valid and acknowledge outputs through the bypass alone. The shift mode's SDC states this by
-case analysis.
+Every flop is an ASAP7 SDFH, whose only output is QN, so a chain's polarity follows its number of inversions, as
+listed. Shift runs at 10 ns on both clocks with ``scan_en`` and ``test_mode`` at 1. In test mode the reset
+synchronizers are bypassed, so both resets act directly from their pins, and every clock gate passes the clock while
+``scan_en`` is high. The tester must hold both resets inactive while it shifts, because in test mode a reset pin
+reaches the ready, valid and acknowledge outputs through the bypass alone. The shift mode's SDC states this by case
+analysis. In functional mode ``scan_en`` and ``test_mode`` must be 0.
 
 Power
 -----
 
-The supplies are VDD and VSS. The block's own grid ends in M8 and M9 straps, and M9 carries the feed points. The
-block's IR budget assumes one bump for each rail on a 100 um grid, VDD and VSS offset by 50 um, each bump on the M9
-strap beneath it. The block uses every layer up to M9, so the chip routes no signals over it.
+The supplies are VDD and VSS. Their pins are the block's M9 straps, 13 for each net, 1.6 um wide and running from
+y = 2.15 to 273.25 um. The first VDD strap is centred at x = 7.76 um and the first VSS strap at x = 4.16 um, and
+each net repeats every 21.6 um. M8 carries the block's own straps across the slices' M7 supply pins, under the M9
+pins.
 
-Static IR drop within the block is at most 3% per rail, split as 1% inside each slice and 2% at the top, measured
-from the bumps. The drop in the package and the bumps comes on top. The macro power used for IR is 37 mW a slice and
-12 mW for the rule tables, 160 mW in all, beside the standard cells' own power.
+The block's IR budget assumes the chip's flip-chip bumps, one for each rail on a 100 um grid with VDD and VSS offset by
+50 um, centred on the die. Each bump feeds the M9 strap of its own net beneath it as a single point, so the model takes
+no pad size. The feed points are in ``fpr_top.bumps.csv`` and in ``signoff/fpr_top.toml``. They must be worked out
+again when the die or the M9 pitch changes, or when the chip's bump grid lands elsewhere on the block.
+
+Static IR drop is within 3% per rail in total. Because the drops of the two levels add, the slice gets 1% (from its
+M7 pins to its cells) and the top 2% (from the bumps to the slices' pins and its own cells). The drop in the package
+and the bumps comes on top. The figures below are from sign-off's power and IR checks, run again for the hand-off on
+the run 7 top and the run 5 slice (run 7's own sign-off run read 6.72% and 10.12% at the top). They rest on the
+macros' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit
+     - VDD
+     - VSS
+     - worst at
+   * - slice (run 5)
+     - 1%
+     - 0.82%
+     - 0.82%
+     - the macros' clock leaf buffers
+   * - top (run 7)
+     - 2%
+     - 6.72%, not met
+     - 10.13%, not met
+     - the rule table of pipe 2 (VDD) and a clock buffer at (32.1, 144.2) um (VSS)
+
+The block's power below is taken at TT on the bench's activity by ``scripts/power_ratio``, run again for the
+hand-off on the final netlists of run 7 and run 5 with their extracted parasitics. The macros' figures rest on their
+typical-only views and are estimates. Shift-mode power has not been measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and window
+     - standard cells
+     - macros (estimate)
+   * - functional, full load (bench workload, 10,000 cycles)
+     - 55.47 mW
+     - 165.53 mW
+   * - functional, idle (no fragments, sweep at its minimum rate, 65,535 cycles)
+     - 4.58 mW
+     - 14.32 mW
+   * - scan shift
+     - not measured
+     - not measured
+
+The idle-to-full ratio of the standard cells is 8.25% against the specification's 15%. Sign-off's own power check
+reads 47.44 mW for the top level, in which the slices count as their Liberty views without power, and
+82.98 mW (75.70 mW of it macros) for one slice on the same workload. For IR the plan takes the specification's
+figure for each macro instead (37 mW a slice and 12 mW for the rule tables, 160 mW in all).
+
+Physical integration
+--------------------
+
+The abstract blocks M1 to M7 over the block's whole outline, so the chip puts no cell or wire inside it. M8 is blocked
+where the block's straps run, and M9 carries the supply pins alone. The chip routes no signal over the block and
+reaches its signal pins at the edges on M3 to M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use over the block
+   * - M1 to M6
+     - signals of the top and of the slices, which use no layer above M6
+   * - M7
+     - the top's signals, the spine's M7 straps and the slices' M7 supply pins
+   * - M8
+     - power straps only, crossing the slices' M7 pins
+   * - M9
+     - power straps only, which are the block's supply pins
+
+Inside the block, the rows start 2.16 um inside the die edge on every side and are cut 1.0 um around every slice and
+rule table, so no standard cell stands closer. The block asks for no keep-out outside its outline, and none was
+analysed. The slices stand in a 2x2 around a 60.48 um spine, the west and east pairs 11.916 um apart (run 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - master
+     - origin (um)
+     - orientation
+   * - ``u_slice0``
+     - ``fpr_slice``
+     - (2.160, 2.160)
+     - R0
+   * - ``u_slice1``
+     - ``fpr_slice``
+     - (142.002, 2.160)
+     - MY
+   * - ``u_slice2``
+     - ``fpr_slice``
+     - (2.160, 167.940)
+     - MX
+   * - ``u_slice3``
+     - ``fpr_slice``
+     - (142.002, 167.940)
+     - R180
+   * - rule tables of pipes 0 to 3
+     - ``fakeram7_256x32``
+     - x 22.194, 38.556, 54.918, 71.280; y 116.688
+     - MY, R0, MY, R0
 
 Hand-off views
 --------------
 
-``make top-views`` writes the views for the block from its routed database, and ``make slice-views`` the same
-views of the hardened slice, which the block uses inside it:
+``make handoff HANDOFF_RUN="..."`` writes the views into ``build/handoff`` from the routed databases as they stand in
+``build/``, and never rebuilds those. It also needs the sign-off reports of both levels (at least
+``signoff run signoff/LEVEL.toml --only power,ir``), whose figures the power view takes. ``make handoff-check`` reads
+every view back with the tools that an integrator would use and fails on any view that is missing or unreadable.
 
-- LEF abstract with pins and blockages (``build/LEVEL/views/LEVEL.lef``)
-- Liberty timing views for SS, TT and FF, each written in a session of its own for one corner, from constraints
-  without input drivers (``build/LEVEL/views/LEVEL_CORNER.lib``)
+.. list-table::
+   :header-rows: 1
 
-``make top-final`` also leaves, in ``build/fpr_top/``, the GDS with the slices merged (``6_final.gds``), the final
-netlist without fill (``6_final.v``), the DEF (``6_final.def``) and the SPEF extracted with the kit's rules
-(``6_final.spef``, one file, since those rules hold one corner). The SDC of each mode is in ``constraints/``.
+   * - view
+     - file
+     - written by
+   * - layout with the slices merged
+     - ``fpr_top.gds``
+     - the final stage's GDS; the kit's fake macros have no layout, so their cells are empty
+   * - abstract
+     - ``fpr_top.lef``
+     - ``write_abstract_lef``, with M1 to M7 blocked over the outline, M8 by its straps and the supply pins on M9
+   * - slice abstract, for reading the floorplan DEF
+     - ``fpr_slice.lef``
+     - the slice's views step
+   * - timing and power models
+     - ``fpr_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - ``write_timing_model``, one corner a session, from the functional SDC without input drivers, with the slices
+       as their views; leakage and full-load power from a flat analysis with every slice annotated
+   * - clock insertion
+     - ``fpr_top_CORNER.insertion.csv``
+     - the Liberty session of each corner
+   * - final netlists
+     - ``fpr_top.v``, ``fpr_slice.v``
+     - the final stage, without fill and decap
+   * - parasitics
+     - ``fpr_top_CORNER.spef``, ``fpr_slice_CORNER.spef``
+     - the final stage's extraction; the kit's rules hold one RC corner, so the three files are the same extraction
+   * - constraints
+     - ``fpr_top.func.sdc``, ``fpr_top.shift.sdc``
+     - ``write_sdc`` after reading each mode's constraints on the routed top; the port budgets name the register
+       that sign-off takes as the mean clock arrival, and ``constraints/`` gives the reason for every exception
+   * - floorplan and pins
+     - ``fpr_top.floorplan.def``, ``fpr_top.pins.csv``
+     - the routed top without its standard cells and signal wiring; one CSV row for each pin shape
+   * - power view
+     - ``fpr_top.power.csv``, ``fpr_top.bumps.csv``
+     - sign-off's power and IR reports, ``scripts/power_ratio`` and the bump points of ``signoff/fpr_top.toml``,
+       each figure with its source and run
+   * - checksums
+     - ``manifest.txt``
+     - ``make handoff``, with the runs named
+
+The Liberty views carry the block's internal and switching power at the bench workload's full load as internal energy
+on ``clk_core``, half on each edge, so a reader gets it back at the clock's frequency. They also give the block's
+leakage and its supply pins (``pg_pin`` VDD and VSS at the corner's voltage). The figures come from a flat analysis
+of each corner with every slice annotated, on run 7 and run 5, and include the macros' figures from their
+typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - energy a ``clk_core`` cycle
+     - internal and switching power at 850 MHz
+     - leakage
+   * - SS
+     - 241.2 pJ
+     - 205.1 mW
+     - 7.77 mW
+   * - TT
+     - 253.1 pJ
+     - 215.2 mW
+     - 5.46 mW
+   * - FF
+     - 273.6 pJ
+     - 232.6 mW
+     - 5.33 mW
+
+Open items
+----------
+
+The design's misses are listed in ``signoff/pending``, with their causes in ``runs/top_final.rst``, and the release
+run will replace these figures. The last two rows are gaps in the hand-off views themselves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - from
+   * - top setup at SS against the slice's views
+     - -77.9 ps, 349 endpoints; hold -4.9 ps at SS, -2.0 ps at FF
+     - run 7, sign-off
+   * - flat timing across the levels
+     - setup -207.4 ps at SS, hold -64.9 ps at SS and -34.7 ps at FF, at the slices' ports
+     - run 7, ``scripts/flat_timing``
+   * - routing, DRC and LVS in the spine's south-west corner
+     - 350 router markers, 51 DRC markers, 38 shorts
+     - run 7, sign-off
+   * - static IR drop at the top
+     - 6.72% (VDD) and 10.13% (VSS) against 2% (estimates)
+     - run 7, sign-off power and IR checks run again for the hand-off
+   * - slew and capacitance
+     - 421 pins over the slew limit at SS (scan inputs, worst 1.077 ns), 17 output registers over the
+       capacitance limit (worst 70.7 fF against 46.1 fF)
+     - run 7, sign-off
+   * - clocks
+     - port skew 64.9 ps against 58.8 ps, clock slew 164.3 ps against 60 ps at 16 pins
+     - run 7, sign-off
+   * - slice utilization
+     - 55.1% against 52%
+     - run 5
+   * - slice mutants
+     - 24 of 30 caught against 26
+     - run 5, sign-off
+   * - pad size of the bump model
+     - not given; each bump is a single feed point
+     -
+   * - scan shift power
+     - not measured
+     -
+
+The timing views of the slice that run 7 was timed against lacked wire parasitics, which makes run 7's hierarchical
+slack optimistic. The hand-off's Liberty views are written against the slice's corrected views of run 5, on run 7's
+unchanged top.

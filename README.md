@@ -70,10 +70,11 @@ Open, each listed in `signoff/pending` or in the sign-off run's report (runs/top
 | tb/ | the testbench, its reference model and the four-state check's bench |
 | model/ | the Murphi protocol models (`make model`) |
 | constraints/ | SDC by level and mode (func, shift) |
-| flow/ | the Tcl flow: a small library, one stage script each, and setup, floorplan, clock and ECO files per block |
+| flow/ | the Tcl flow: a small library, one stage script each, setup, floorplan, clock and ECO files per block, and the hand-off views' scripts |
 | signoff/ | sign-off configurations, the locked limits and the pending list |
 | scripts/ | the project's own checks and the layout picture |
 | doc/ | specification, interface, protocol models, design review, integration notes |
+| mk/ | the hand-off rules, included by the Makefile |
 | runs/ | the table of runs and a record of each run that decided something |
 | tests/cases/ | bench cases and the bad inputs of the project's own checks |
 
@@ -91,7 +92,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state check and its failing
 copy, the slice flow through placement with the floorplan and scan checks, the self-tests of the flat-timing,
-clock-level and utilization checks, and `signoff run --early` on the placed slice and the synthesized top. On a
+clock-level, utilization and hand-off checks, and `signoff run --early` on the placed slice and the synthesized top. On a
 clean clone with an empty HOME it took 12 minutes, with a routing run beside it.
 
 Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-views` and `make top-views`,
@@ -102,3 +103,13 @@ has not been timed end to end; its stages were timed one by one (8 threads for r
 takes about 40 minutes to its views (run 5: 33 minutes of detailed routing), the top 2 hours 50 minutes to GDS
 (run 7: 2 hours 37 minutes in the route stage), the slice's sign-off run 14 minutes at `-j 6` and the top's 41 minutes at `-j 8`, most of it DRC, and the own
 checks about 25 minutes, most of it the power ratio's simulation builds.
+
+The hand-off views (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF at each corner, SDC by mode, the
+floorplan DEF with a pin table, and the power view) are written into `build/handoff` from the routed databases as
+they stand, which the target never rebuilds, and from both levels' sign-off reports:
+
+    make handoff HANDOFF_RUN="top run 7, slice run 5"
+    make handoff-check
+
+On run 7 and run 5 the views took 31 minutes, 21 of them in the bench activity for the power models, and the
+read-back 2 minutes. doc/integration.rst describes them.
