@@ -262,6 +262,61 @@ synthesized. Hold is reported once the clock tree exists.
      -
      -
      -
+   * - 9
+     - slice
+     - 3c0c506, outline from the routed area, hold 16 ps functional / 10 ps shift
+     - clock tree, hold repaired
+     - +15.0
+     - 0
+     -
+     -
+     -
+     - 3,937
+     - 51.8%
+   * - 9
+     - slice
+     - 3c0c506
+     - global route and repair
+     - +15.2
+     - 0
+     -
+     - 0
+     -
+     - 3,951
+     - 52.0%
+   * - 9
+     - slice
+     - 3c0c506
+     - sign-off, routed GDS (SIGNOFF OPEN, mutants only)
+     - +45.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,951
+     - 51.95%
+   * - 10a
+     - top
+     - 3c0c506, spine 68 um, no input port buffers, strip blockage of 55% and of 85%, old slice abstract
+     - detailed placement (failed, DPL-0036 on 57 and 521 cells)
+     - +70.4
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - 10b
+     - top
+     - 3c0c506, as 10a without the blockage, old slice abstract
+     - global route and repair
+     - +26.8
+     - 0
+     -
+     - 0 after 2 extra iterations
+     -
+     -
+     -
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -284,6 +339,7 @@ Records
    top_route
    top_final
    top_power_ratio
+   closure
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
 the DEF of runs 2 and 3 after placement. ``fpr_slice_run5_final.png`` and ``fpr_top_run7_final.png`` are drawn by
