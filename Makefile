@@ -200,3 +200,8 @@ xcheck:
 xcheck-selftest:
 	scripts/xcheck-selftest
 include mk/handoff.mk
+
+# The worst table read-cycle path of the routed slice
+read-cycle-path:
+	openroad -no_init -no_splash -threads 2 -exit scripts/read_cycle_path.tcl
+.PHONY: read-cycle-path
