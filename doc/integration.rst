@@ -214,9 +214,11 @@ each net repeats every 21.6 um. M8 carries the block's own straps across the sli
 pins.
 
 The block's IR budget assumes the chip's flip-chip bumps, one for each rail on a 100 um grid with VDD and VSS offset by
-50 um, centred on the die. Each bump feeds the M9 strap of its own net beneath it as a single point, so the model takes
-no pad size. The feed points are in ``fpr_top.bumps.csv`` and in ``signoff/fpr_top.toml``. They must be worked out
-again when the die or the M9 pitch changes, or when the chip's bump grid lands elsewhere on the block.
+50 um, centred on the die. Each bump lands on a 30 um square pad, which feeds every M9 strap of its own net under it
+along the pad's height. ``scripts/bump_sources`` writes these feed points (a point every 1.6 um along each strap) into
+``signoff/fpr_top.toml`` from the floorplan's M9 straps. They must be worked out again when the die or the M9 pitch
+changes, or when the chip's bump grid lands elsewhere on the block. The top's M8 and M9 straps are 2.0 um wide at a
+7.2 um pitch for each rail pair.
 
 Static IR drop is within 3% per rail in total. Because the drops of the two levels add, the slice gets 1% (from its
 M7 pins to its cells) and the top 2% (from the bumps to the slices' pins and its own cells). The drop in the package
@@ -435,9 +437,6 @@ run will replace these figures. The last two rows are gaps in the hand-off views
    * - slice mutants
      - 24 of 30 caught against 26
      - run 5, sign-off
-   * - pad size of the bump model
-     - not given; each bump is a single feed point
-     -
    * - scan shift power
      - not measured
      -

@@ -420,7 +420,8 @@ Power grid
 Slices route signals on M1 to M6. Their grid is M1 and M2 rails, M5 and M6 straps and vertical M7 straps, which are the
 slice's supply pins. The top routes signals on M1 to M7 and puts power alone on M8 and M9, with M8 crossing the slices'
 M7 pins. The top is fed at the chip's flip-chip bumps, taken as one bump for each rail on a 100 um grid with VDD and
-VSS offset by 50 um, each bump a feed point on the M9 strap beneath it.
+VSS offset by 50 um. Each bump is modelled as its 30 um pad, with feed points along every M9 strap of its net under
+the pad, because M9 is thin and one point a bump reads about twice the drop.
 
 Static IR drop is within 3% per rail in total. Because the drops of the two levels add, the slice gets 1% (from its M7
 pins to its cells) and the top 2% (from the bumps to the slices' pins and its own cells). The macro power used for IR is
