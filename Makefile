@@ -152,6 +152,22 @@ congestion-picture:
 	  --report $(or $(REPORT),$(BUILD)/$(LEVEL)/reports/5_route_congestion.rpt) \
 	  --title "$(LEVEL), $(RUN), global route (5_route)" --png $(BUILD)/pictures/$(LEVEL)_congestion.png
 
+# The congestion map from the guides that global routing leaves in the database needs no overflow, e.g.
+# make congestion-map LEVEL=fpr_top RUN="run 10" PNG=runs/fpr_top_run10_congestion.png
+.PHONY: congestion-map congestion-map-bad
+congestion-map:
+	@test -n "$(LEVEL)" -a -n "$(RUN)" || { echo "congestion-map: give LEVEL (fpr_slice or fpr_top) and RUN"; exit 1; }
+	$(PYTHON_EXE) scripts/congestion_map $(or $(DATABASE),$(BUILD)/$(LEVEL)/5_grt.odb) --run "$(RUN)" \
+	  --png $(or $(PNG),$(BUILD)/pictures/$(LEVEL)_congestion_map.png)
+
+# A database from before global routing holds no guides and must be refused
+congestion-map-bad:
+	@mkdir -p $(BUILD)/pictures
+	$(PYTHON_EXE) scripts/congestion_map $(BUILD)/fpr_slice/4_cts.odb --run "clock tree" \
+	  --png $(BUILD)/pictures/no_guides.png > $(BUILD)/pictures/no_guides.out 2>&1; test $$? -eq 1
+	grep "holds no global-route guides" $(BUILD)/pictures/no_guides.out
+	test ! -e $(BUILD)/pictures/no_guides.png
+
 # CI
 # $(call check_place,SDC,LOG): the timer's warnings of constraints that match nothing count as errors
 check_place = (BLOCK=fpr_slice SDC_FILES=$(1) $(OPENROAD) flow/stages/check_place.tcl 2>&1 | tee $(2) | \

@@ -345,3 +345,81 @@ The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an 
 the DEF of runs 2 and 3 after placement. ``fpr_slice_run5_final.png`` and ``fpr_top_run7_final.png`` are drawn by
 ``make pictures`` from the routed DEF of runs 5 and 7. ``fpr_slice_place_worst_path.txt`` and ``fpr_top_place_worst_path.txt`` are the first
 path of each level's placement timing report, copied unchanged.
+
+Congestion maps
+---------------
+
+Global routing in slice run 9 and top run 10 ended without overflow, so the router wrote no congestion report.
+``fpr_slice_run9_congestion.png`` and ``fpr_top_run10_congestion.png`` are drawn instead by ``make congestion-map``
+from the guides in the database that each run wrote after repair at global route (``5_grt.odb``). For each GCell and
+layer, ``scripts/congestion_map`` counts the nets whose guides cross the GCell's boundaries in the layer's preferred
+direction, takes the busier boundary and divides it by the tracks that run free across the GCell. A track is not free
+where an obstruction or pin of a macro or slice abstract, or a supply wire, touches it inside the GCell. Guides that
+stay in one GCell (vias and pin access) are not counted. The per-layer totals of crossings are within 6% of the demand
+in the router's final table for the same run. Each GCell of the picture shows its highest layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - slice run 9, 99th percentile
+     - 69%
+     - 77%
+     - 60%
+     - 58%
+     - 45%
+     -
+   * - slice run 9, highest
+     - 200%
+     - 150%
+     - 100%
+     - 77%
+     - 70%
+     -
+   * - slice run 9, highest in GCells that keep 90% of their tracks
+     - 75%
+     - 77%
+     - 77%
+     - 77%
+     - 70%
+     -
+   * - top run 10, 99th percentile
+     - 79%
+     - 83%
+     - 77%
+     - 75%
+     - 79%
+     - 23%
+   * - top run 10, highest
+     - 300%
+     - 175%
+     - 114%
+     - 200%
+     - 200%
+     - 57%
+   * - top run 10, highest in GCells that keep 90% of their tracks
+     - 87%
+     - 83%
+     - 85%
+     - 85%
+     - 86%
+     - 57%
+
+The highest ratios, and every ratio over 100% (3 in the slice and 8 at the top, counted per layer), lie in GCells that
+a macro, a slice or the end of a supply strap partly covers, which keep 1 to 7 free tracks. In GCells that keep at
+least 90% of their layer's usual tracks the highest ratio is 77% in the slice and 87% at the top, which is about the
+capacity that the router used after its layer adjustment (0.25 in the slice, 0.15 at the top). At the top the busiest
+GCells are in the spine's centre between the slices' inner corners, along both spine edges at the slices' ports (most
+on the south edge), in the channel between the south slices, and in a block east of the centre. The ingress strip west
+of the rule tables is lighter than the spine's centre. In the slice the gaps between facing table macros and the port
+cluster at the spine edge are the busiest.
+
+The map leaves out the router's layer adjustment, any spacing rule around obstructions, vias (including the supply via
+stacks) and standard-cell pins. GCells in which guides cross a boundary but no track is free, mostly pin access to the
+macros' M4 pins and the slices' M5 pins (at most 439 GCells on one layer), are left out of the ratios.

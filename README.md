@@ -100,6 +100,7 @@ clean clone with an empty HOME it took 12 minutes, with a routing run beside it.
 Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-views` and `make top-views`,
 `make pictures` (the layout pictures, with `SLICE_RUN` and `TOP_RUN` naming the runs in their legends),
 `make congestion-picture` (a level's congestion map from its global route's report),
+`make congestion-map` (the same from the guides in a level's `5_grt.odb`, which needs no overflow),
 `make signoff` (both levels to GDS, a whole sign-off run of each, then `make own-checks`: scan shift at both levels,
 SLVT share, the four-state check, flat timing, clock levels, utilization and the idle-to-full power ratio, each filing
 its miss in `signoff/pending`), and `make model`. Build outputs go to `build/`. `make signoff` from a clean checkout
