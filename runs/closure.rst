@@ -105,3 +105,113 @@ run 7. Global routing ended without overflow after two extra iterations:
 
 Repair at global route fixed 45 slew and 3 capacitance misses and reached +26.8 ps of setup. The trial was stopped
 in hold repair, and run 10 was started on the new slice.
+
+Top, run 10
+-----------
+
+Run 10 rebuilt the top on run 9's slice views (the outline of 127.93 x 111.78 um a slice, insertion delay 327.0 ps
+at SS), with the 68 um spine, no input port buffers, M8 and M9 straps of 2.0 um at a 7.2 um pitch, dense M5 over the
+rule tables, repaired long clock leaves, a setup margin of 25 ps and no bound on the router's passes. The flow is
+that of commit 36b19b7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 7
+     - run 10
+   * - die (um)
+     - 272.11 x 275.40
+     - 272.11 x 295.92 (80,522 um2, inside the goal of 74,000 to 81,500)
+   * - setup WNS after placement / tree / global route (ps)
+     - +91.0 / -6.2 / +10.7
+     - +98.8 / +18.4 / +25.1
+   * - global routing's extra iterations
+     - 10
+     - 2, no overflow
+   * - detailed routing
+     - 20 passes (bound), 350 markers
+     - 8 passes, 0 markers (29,169, 5,666, 4,672, 312, 27, 13, 13, 0)
+   * - route stage
+     - 2 h 37 min
+     - 1 h 29 min on 8 threads
+   * - flow's extraction, setup / hold
+     - not recorded
+     - -7.2 ps / -11.0 ps
+
+The congestion map of the global route (``runs/fpr_top_run10_congestion.png``, drawn by ``scripts/congestion_map``
+from the guides of ``5_grt.odb``) shows the ingress strip lighter than the spine's centre: 41% on average with 2.7%
+of its GCells above 80%, against 67% and 9.8% at the centre between the slices' inner corners. The highest usage in
+GCells that keep 90% of their tracks is 87%.
+
+Sign-off of run 10
+~~~~~~~~~~~~~~~~~~
+
+The whole run (``signoff run signoff/fpr_top.toml -j 8 --record``, 28 min 5 s) ended SIGNOFF FAIL with 21 checks
+passed. Routing, DRC and LVS found nothing: they failed only because their pending rows still stood, and the rows
+were removed. The misses left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 7
+     - run 10
+   * - slack, setup at SS
+     - -77.9 ps, 349 endpoints
+     - -7.2 ps, 4 endpoints
+   * - slack, hold
+     - -4.9 ps at SS, -2.0 ps at FF
+     - -15.0 ps at SS (a scan input), -20.4 ps at FF (71 endpoints, input ports)
+   * - electrical
+     - 421 slew misses up to 1.077 ns, 17 capacitance misses
+     - 24 slew misses up to 0.373 ns, no capacitance miss, 16 input ports that drive logic without a buffer
+   * - clocks
+     - port skew 64.9 ps, clock slew 164.3 ps at 16 pins
+     - port skew 69.1 ps (85 port registers), clock slew 60.6 ps at one pin
+   * - routing, DRC, LVS
+     - 350 markers, 51 DRC markers, 38 shorts
+     - clean
+   * - IR drop VDD / VSS (estimates)
+     - 6.72% / 10.12%
+     - 2.91% / 3.43%
+   * - power (estimate, four slices at 83.0 mW each)
+     - 47.4 mW without the slices
+     - 378.6 mW
+
+The worst hold paths start at input ports, whose registers now stand at their pins without a buffer. Sign-off counts
+an input's budget from the earliest port register's clock (``u_steer_xbar`` ``queue_data[2002]`` at 334.8 ps at
+FF), and the input registers of pipe 1 are clocked later, so the port skew and these hold misses have one cause.
+The same removal of the input buffers left 16 input ports that drive logic directly (``ing0_valid`` and the like),
+which the electrical check requires to be buffered. Both want a buffer on those ports and hold repair on the routed
+database, which is the ECO stage's work. The IR drop now lies over the slices' pins rather than the spine's west
+end.
+
+Own checks on run 10 and run 9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, top (24 chains) and slice (4 chains)
+     - pass
+   * - four-state run
+     - pass, 256 of 256 accepted, no unknown
+   * - SLVT share
+     - 2.15% top, 7.78% slice, 5.85% over the block, pass
+   * - slice utilization, channels
+     - 51.95%, 11.916 um, pass
+   * - flat timing
+     - func SS setup -7.2 ps (4 endpoints, +21.2 ps at the slice ports); hold func FF -22.0 ps, shift SS -50.0 ps,
+       shift FF -37.2 ps, all at input ports (+4.2 ps at worst at the slice ports); fail
+   * - clock levels at SS (bound 15 ps)
+     - slices' register means +13.1, +11.5, +18.9 and -3.8 ps from the top's (638.1 ps); u_slice2 fails
+   * - clock levels at FF
+     - within the bound
+
+Flat timing reads the slices' ports within a few ps of the hierarchical figures, where run 7 read -207.4 ps of setup
+and -64.9 ps of hold there: balancing the top's tree against the slices' measured insertion delay closed the gap
+between the levels. Each level's insertion delay at SS is 638.1 ps for the top's registers and 343.7 ps inside a
+slice from its clock pin.

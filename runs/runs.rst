@@ -317,6 +317,39 @@ synthesized. Hold is reported once the clock tree exists.
      -
      -
      -
+   * - 10
+     - top
+     - 3c0c506, flow at 36b19b7: spine 68 um, no input port buffers, M8/M9 2.0 um at 7.2 um, setup margin 25 ps, no pass bound
+     - global route and repair
+     - +25.1
+     - 0
+     -
+     - 0 after 2 extra iterations
+     -
+     - 8,975
+     - 86.5%
+   * - 10
+     - top
+     - 3c0c506
+     - detailed route (8 passes)
+     -
+     -
+     -
+     - 0
+     - 0 markers
+     -
+     -
+   * - 10
+     - top
+     - 3c0c506
+     - sign-off, routed GDS (SIGNOFF FAIL: slack, electrical, clocks, IR, levels)
+     - -7.2
+     - -13.6
+     - -20.4
+     - 0
+     - 0 markers, clean DRC and LVS
+     - 8,845
+     -
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -342,9 +375,12 @@ Records
    closure
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
-the DEF of runs 2 and 3 after placement. ``fpr_slice_run5_final.png`` and ``fpr_top_run7_final.png`` are drawn by
-``make pictures`` from the routed DEF of runs 5 and 7. ``fpr_slice_place_worst_path.txt`` and ``fpr_top_place_worst_path.txt`` are the first
-path of each level's placement timing report, copied unchanged.
+the DEF of runs 2 and 3 after placement. ``fpr_slice_run9_final.png`` and ``fpr_top_run10_final.png`` are drawn by
+``make pictures`` from the routed DEF of runs 9 and 10. ``fpr_slice_place_worst_path.txt`` and ``fpr_top_place_worst_path.txt`` are the first
+path of each level's placement timing report, copied unchanged. ``fpr_slice_run9_worst_setup.txt``,
+``fpr_slice_run9_worst_hold.txt``, ``fpr_top_run10_worst_setup.txt`` and ``fpr_top_run10_worst_hold.txt`` are the worst
+paths of each level's last sign-off run (func, setup at SS, hold at FF), copied unchanged from its timing reports, and
+``fpr_slice_run9_read_cycle_path.txt`` is written by ``make read-cycle-path``.
 
 Congestion maps
 ---------------
