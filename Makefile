@@ -84,7 +84,7 @@ $(BUILD)/$(1)/final.stamp: $(BUILD)/$(1)/5_eco.odb FORCE
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/final.stamp
 	$$(call run_stage,$(1),6_final,BLOCK=$(1) SDC_FILES="$$(word 1,$$(SDC_$(1)))" $$(OPENROAD) flow/stages/final.tcl)
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $$(GDS_$(1))
-	$$(call run_stage,$(1),6_gds,BLOCK=$(1) $$$$PYTHON_EXE flow/stages/gds.py $(BUILD)/$(1))
+	$$(call run_stage,$(1),6_gds,BLOCK=$(1) $$$$PYTHON_EXE flow/stages/gds.py $(BUILD)/$(1) $$(GDS_$(1)))
 
 $(BUILD)/$(1)/views.stamp: $(BUILD)/$(1)/$$(VIEW_STAGE).odb FORCE
 	$$(call stamp,$$@,flow/stages/views.tcl $$(FLOW_LIBRARY) flow/$(1)/setup.tcl $$(SDC_$(1)) $(BUILD)/$(1)/$$(VIEW_STAGE).odb,$$(VIEW_STAGE))

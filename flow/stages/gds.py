@@ -6,6 +6,7 @@ import klayout.db as db
 
 build = sys.argv[1]
 block = os.path.basename(os.path.normpath(build))
+block_layouts = [os.path.abspath(path) for path in sys.argv[2:]]
 kit = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # LAYOUT FROM DEF
@@ -18,8 +19,8 @@ options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.lef_files = [os.path.join(kit, "lef", "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(kit, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
 ) + sorted(glob.glob(os.path.join(kit, "lef", "fake*.lef"))) + [
-    os.path.abspath(path) for path in sorted(glob.glob("build/*/views/*.lef"))
-    if not path.startswith(os.path.normpath(build) + "/")
+    os.path.join(os.path.dirname(path), "views", os.path.basename(os.path.dirname(path)) + ".lef")
+    for path in block_layouts
 ]
 layout = db.Layout()
 layout.read(os.path.join(build, "6_final.def"), options)
@@ -32,7 +33,8 @@ for cell in layout.each_cell():
     if cell.cell_index() != design.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()
 sources = sorted(glob.glob(os.path.join(kit, "gds", "asap7sc7p5t_28_*_220121a.gds")))
-sources += [path for path in sorted(glob.glob("build/*/6_final.gds")) if os.path.dirname(path) != os.path.normpath(build)]
+# Only the blocks that this level places: another level's GDS holds cells of the same names
+sources += block_layouts
 for path in sources:
     layout.read(path)
 
