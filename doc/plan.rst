@@ -756,18 +756,16 @@ way that the walk left valid shows as an eviction or a DROP_NO_WAY.
 Open items
 ----------
 
-The slice's figures are measured on its routed database (run 5): setup +29.2 ps at SS and hold +2.6 ps at FF, static
-drop 0.82% against its 1% (an estimate, on the typical-only macro views), the macros clocked 80 ps ahead of the
-registers' mean, 7.9% SLVT cells and an idle-to-full ratio of 3.40%.
+The slice's figures are measured on its routed database (run 9): setup +45.0 ps at SS and hold +6.1 ps, static
+drop 0.93% against its 1% (an estimate, on the typical-only macro views), 51.95% utilization, 7.8% SLVT cells and
+an idle-to-full ratio of 3.22%. Its mutant score (24 of 30 against 26) is open.
 
-The first routed top (run 7) gives an idle-to-full ratio of 8.25% for the whole block and 5.8% SLVT cells over it,
-but misses at the top level:
+The top (run 10) routes without markers, with clean DRC and LVS, and its flat timing agrees with the hierarchy at
+the slices' ports. It misses:
 
-- setup by 77.9 ps at SS against the slice's views, and by 207.4 ps flat across the levels, because the slices'
-  registers are clocked about 130 ps after the top's mean
-- static drop of 6.7% (VDD) and 10.1% (VSS) against the top's 2%, around the rule tables
-- 350 router markers in the spine's south-west corner, where the ingress logic is packed between the west edge's
-  pins and the rule tables
-- slew on the reordered scan chains' inputs and capacitance on the output ports' registers
+- setup by 7.2 ps at 4 endpoints, and hold by up to 20.4 ps at input ports whose registers stand at their pins
+- port skew (69.1 ps against 58.8 ps) and clock slew at one pin (60.6 ps against 60 ps)
+- slew at 24 pins, and a buffer at 16 input ports that drive logic
+- static drop of 2.91% (VDD) and 3.43% (VSS) against the top's 2%, over the slices' supply pins
 
-Their causes and the next run's fixes are recorded with run 7.
+Their causes are recorded with run 10 (runs, "Closure runs").

@@ -6,62 +6,75 @@ per-pipe ingress with a CRC-16 hash and a rule-table read, a 4x4 steering crossb
 (each a 2-way, 512-entry fragment table rebanked onto eight 128x64 two-port macros, a 256-entry park store and a
 sweeper), a 4x4 return crossbar and a register port on its own 100 MHz clock.
 
-![Routed top of run 7: four slices around the spine, rule tables at its west end](runs/fpr_top_run7_final.png)
+<img src="runs/fpr_top_run10_final.png" alt="Routed top of run 10: four slices around the spine, rule tables at its west end" width="450">
 
-The picture is the routed top of run 7 in [runs/runs.rst](runs/runs.rst), with the slices drawn as their abstracts.
-The colour in the spine and the channels is the standard-cell area per 2.7 um bin, the hatch darkens where the top's
-signal wiring is denser, and the M8 and M9 straps lie over both. The routed slice of run 5, with its M5 to M7 straps,
-is in [runs/fpr_slice_run5_final.png](runs/fpr_slice_run5_final.png).
+The picture is the routed top of run 10 (272.11 x 295.92 um), with the slices drawn as their abstracts. The colour in
+the spine and the channels is the standard-cell area per 2.7 um bin, the hatch darkens where the top's signal wiring
+is denser, and the M8 and M9 straps lie over both. The routed slice of run 9 is in
+[runs/fpr_slice_run9_final.png](runs/fpr_slice_run9_final.png), and the global route's congestion maps are in
+[runs/fpr_top_run10_congestion.png](runs/fpr_top_run10_congestion.png) and
+[runs/fpr_slice_run9_congestion.png](runs/fpr_slice_run9_congestion.png).
+
+**The design is not signed off.** The slice's last whole sign-off run is SIGNOFF OPEN on its mutant score alone, and
+the top's is SIGNOFF FAIL on small timing, electrical, clock and IR misses, listed below with their figures.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/runs.rst](runs/runs.rst). The RTL is frozen at 3c0c506. Run 5 (slice) and
-run 7 (top) were built by the flow as committed at 7ec87f6; run 7's detailed routing stopped at its bound of 20 passes
-with 350 router markers. The flow has changed since (views with wire parasitics, the top's clock balancing, repair at
-the top's global route), and the top has not been rebuilt on it. Figures that rest on the typical-only macro views are estimates.
+Figures come from the runs named in [runs/runs.rst](runs/runs.rst) and recorded in
+[runs/closure.rst](runs/closure.rst). The RTL is frozen at 3c0c506. Slice run 9 was built by the flow at commit
+7cf584c and top run 10 by the flow at commit 36b19b7, on run 9's slice views. `make signoff` has not yet been run
+from a clean checkout, so these runs are not a release. Figures that rest on the typical-only macro views are
+estimates.
 
 | target (the specification's) | result | from |
 |---|---|---|
-| throughput at least 2.38 G fragments/s | 2.417 Gfps | sign-off bench run `workload`, slice configuration |
-| header to PSID at most 10 cycles | 10 cycles | sign-off bench run `latency` |
-| clk_core 1.176 ns at SS with OCV, slice | setup +29.2 ps at SS, hold +2.6 ps at FF, both modes | run 5, whole sign-off run |
-| clk_core 1.176 ns at SS with OCV, top | setup -77.9 ps at SS (349 endpoints), hold -4.9 ps, against slice views that lacked wire parasitics (optimistic); flat across the levels setup -207.4 ps, hold -64.9 ps; not met | run 7, whole sign-off run and `scripts/flat_timing` |
-| table read cycle without an added cycle | met, no added stage | run 5 |
-| slice utilization 52% (51% to 52% routed) | 52.1% at the floorplan (the outline); 55.1% routed; not met | run 5, `scripts/utilization` |
-| channels between slices at most 12 um | 11.916 um | run 7, `scripts/utilization` |
-| SLVT at most 32% of cells | 5.77% over the block, 7.86% slice, 1.87% top | `scripts/slvt_share` on runs 5 and 7 |
-| static IR drop within 3% (1% slice, 2% top) | slice 0.82%; top VDD 6.72%, VSS 10.12%, not met (estimates, typical-only macro views) | runs 5 and 7, sign-off |
-| standard-cell idle power at most 15% of full load | slice 3.40% (0.249 mW idle, 7.320 mW full); top 8.25% (4.576 mW idle, 55.470 mW full) | `scripts/power_ratio` on runs 5 and 7 |
+| throughput at least 2.38 G fragments/s | 2.417 Gfps | sign-off bench run `workload` (RTL), runs 9 and 10 |
+| header to PSID at most 10 cycles | 10 cycles on the RTL, on the slice's final netlist, and on the top's final netlist with the slices as RTL; the top with the slice's netlist in place has not been run | sign-off bench run `latency` and its gate-level runs (runs 9 and 10) |
+| clk_core 1.176 ns at SS with OCV, slice | setup +45.0 ps at SS, hold +6.1 ps, both modes, every corner | run 9, whole sign-off run |
+| clk_core 1.176 ns at SS with OCV, top | setup -7.2 ps at SS (4 endpoints); hold -20.4 ps at FF (71 endpoints at input ports, whose registers stand at their pins); not met | run 10, whole sign-off run |
+| flat timing across the levels | setup -7.2 ps; hold -22.0 ps (func FF) and -50.0 ps (shift SS), all at the top's input ports; at the slices' ports +21.2 ps setup and +4.2 ps hold; not met | run 10, `scripts/flat_timing` |
+| table read cycle without an added cycle | met: +408.2 ps at SS into `compare_key_match` (estimate) | run 9, [runs/fpr_slice_run9_read_cycle_path.txt](runs/fpr_slice_run9_read_cycle_path.txt) |
+| slice utilization 51% to 52% (routed) | 51.95% | run 9, `scripts/utilization` |
+| outline goals: slice 13,400 to 14,400 um2, top 74,000 to 81,500 um2 | 14,299.6 um2 and 80,521.6 um2 | runs 9 and 10, sign-off `goals` |
+| channels between slices at most 12 um | 11.916 um | run 10, `scripts/utilization` |
+| SLVT at most 32% of cells | 5.85% over the block, 7.78% slice, 2.15% top | `scripts/slvt_share` on runs 9 and 10 |
+| static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 2.91%, VSS 3.43% with each bump modelled as its 30 um pad, not met (estimates) | runs 9 and 10, sign-off |
+| standard-cell idle power at most 15% of full load | slice 3.22% (run 9); top: see runs/closure.rst | `scripts/power_ratio` |
+| clock levels balanced within 15 ps | SS: slices +13.1, +11.5, +18.9, -3.8 ps from the top's register mean (u_slice2 over); FF: within 10.3 ps | run 10, `scripts/clock_levels` |
+
+Size: the block synthesizes to 133,206 cells (four slices of 22,082 and the top's 44,878) and routes to 159,337
+standard cells without taps and fill (four of 26,132 and the top's 54,809), with 40 macros, against the
+specification's estimate of about 105,000 cells and 40 macros. The top's own logic is the difference: the crossbars'
+source buffers and the queue depths that the throughput needs put 11,840 flops in it (doc/plan.rst, "Top size"),
+and the routed counts add the clock trees, scan, hold cells and repair.
+
+Clock insertion delay at SS: the top's registers 638.1 ps, a slice's registers 343.7 ps from its clock pin (run 10,
+`scripts/clock_levels`).
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the design review table, both Murphi
-models, the RTL and its self-checking testbench (twelve runs), coverage (100% of lines and branches, in CI),
-RTL freeze at 3c0c506 with the outline derived in the plan, and the slice: run 5 passes a whole sign-off run on its
-routed GDS in both modes at every corner except the mutant score (SIGNOFF OPEN), with the scan-shift simulation
-through its four chains and the idle-to-full power ratio passing on the same netlist. The top (run 7) has a final
-database and GDS, a whole sign-off run in both modes, and every own check run on it: scan shift through its 24
-chains, the SLVT share, the four-state run, the channels and the idle-to-full ratio (8.25%) pass.
+models, the RTL and its self-checking testbench (twelve runs), coverage (100% of lines and branches, in CI), RTL
+freeze at 3c0c506, and the outline derived again from the routed area (doc/plan.rst, "Outline after the first full
+pass"). The slice (run 9) passes every check of a whole sign-off run on its routed GDS except the mutant score, with
+its utilization in the window. The top (run 10) routes with no router marker, and DRC and LVS are clean; its scan
+shift through 24 chains, four-state run, SLVT share and channels pass.
 
-Open, each listed in `signoff/pending` or in the sign-off run's report (runs/top_final.rst gives causes and fixes):
-- The top's layout: 350 router markers in the spine's south-west corner, where the ingress logic between the west
-  edge's pins and the rule tables was placed at up to 82% (routing, DRC and LVS fail there, 38 shorts); IR drop 6.72% (VDD) and 10.12% (VSS) against 2%; 421 scan-input
-  pins over the slew limit, because nothing repairs the chains' wires after they are reordered, and 17 output
-  registers over the capacitance limit; port skew 64.9 ps against 58.8 ps and clock slew at 16 pins.
-- The top's timing: setup -77.9 ps at SS on the slice views, and flat across the levels -207.4 ps setup and
-  -64.9 ps hold, because the slices' registers are clocked 115 to 137 ps after the top's mean at SS (55 to 68 ps at
-  FF, against the 15 ps balancing tolerance that `scripts/clock_levels` holds them to). The slice's views
-  had been written without wire parasitics, so both their arcs and the insertion delay that the top's tree
-  balanced against were short. The views step is fixed and now also writes the registers' measured insertion
-  delay; the top has not been routed on the corrected views yet: run 8 brought the levels' offset from 133 ps late to
-  46 ps early after the tree, but its global route did not converge and was stopped (runs/top_final.rst).
-- Mutants: the slice catches 24 of 30 against 26 (the top 27); five survivors leave the ports unchanged in every
-  run and seed tried, and the sixth changes only cycles whose order the specification leaves free.
-- Slice utilization: 55.1% routed against the window of 51% to 52%.
-- The ECO stage passes the routed database through unchanged at both levels: its incremental detailed route adds
-  markers instead of clearing them (runs/top_final.rst).
-- The SDC limits no clock-path slew, so that own check is not needed; sign-off's clocks check passed at the slice
-  (worst clock slew 36.3 ps) and fails at the top as above.
+Open, each listed in `signoff/pending` with its figure:
+- Top timing: setup -7.2 ps at 4 endpoints, and hold -15.0 ps at SS and -20.4 ps at FF, mostly at input ports
+  whose registers stand at their pins without a buffer and are clocked later than the port register that sign-off
+  counts the input budget from. Flat timing shows the same paths.
+- Top electrical: 24 pins over the slew limit (0.373 ns against 0.32 ns), and 16 input ports that drive logic
+  without a buffer (`ing0_valid` and the like).
+- Top clocks: port skew 69.1 ps against 58.8 ps (85 of 1,279 port registers), clock slew 60.6 ps against 60 ps at
+  one pin; clock levels: u_slice2 18.9 ps late at SS against 15 ps.
+- Top IR drop: VDD 2.91% and VSS 3.43% against 2%, over the slices' supply pins (estimates).
+- Slice mutants: 24 of 30 caught against 26, after three attempts at better tests; five survivors change no port in
+  any reachable state and the sixth only moves cycles whose order the specification leaves free. The top's
+  `levels` check stays open on it.
+- The ECO stage passes the routed database through unchanged at both levels, so the last timing misses above are not
+  yet repaired on the routed database.
+- `make signoff` from a clean checkout has not been run and timed, and no release has been made.
 
 ## Layout of the repository
 
@@ -103,11 +116,12 @@ Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-vie
 `make congestion-map` (the same from the guides in a level's `5_grt.odb`, which needs no overflow),
 `make signoff` (both levels to GDS, a whole sign-off run of each, then `make own-checks`: scan shift at both levels,
 SLVT share, the four-state check, flat timing, clock levels, utilization and the idle-to-full power ratio, each filing
-its miss in `signoff/pending`), and `make model`. Build outputs go to `build/`. `make signoff` from a clean checkout
-has not been timed end to end; its stages were timed one by one (8 threads for routing, 4 elsewhere): the slice
-takes about 40 minutes to its views (run 5: 33 minutes of detailed routing), the top 2 hours 50 minutes to GDS
-(run 7: 2 hours 37 minutes in the route stage), the slice's sign-off run 14 minutes at `-j 6` and the top's 41 minutes at `-j 8`, most of it DRC, and the own
-checks about 25 minutes, most of it the power ratio's simulation builds.
+its miss in `signoff/pending`), and `make model`. `make read-cycle-path` writes the routed slice's worst table read-cycle path. Build outputs go to `build/`. `make
+signoff` from a clean checkout has not been timed end to end; its stages were timed one by one (8 threads for routing,
+4 elsewhere): the slice takes about 45 minutes to its views (run 9: 36 minutes in the route stage), the top about
+1 hour 55 minutes to GDS (run 10: 1 hour 29 minutes in the route stage), the slice's sign-off run 17 minutes at `-j 4`
+and the top's 28 minutes at `-j 8`, most of it DRC, and the own checks about 30 minutes, most of it the power ratio's
+simulation builds.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF at each corner, SDC by mode, the
 floorplan DEF with a pin table, and the power view) are written into `build/handoff` from the routed databases as
@@ -117,4 +131,5 @@ they stand, which the target never rebuilds, and from both levels' sign-off repo
     make handoff-check
 
 On run 7 and run 5 the views took 31 minutes, 21 of them in the bench activity for the power models, and the
-read-back 2 minutes. doc/integration.rst describes them.
+read-back 2 minutes. They have not been written from runs 9 and 10 yet, so doc/integration.rst still quotes runs 7
+and 5 where it gives their figures.
