@@ -43,10 +43,18 @@ if {[llength [dict get $target table_orientations]]} {
 }
 
 # UTILIZATION
-# Sized on the scanned netlist with its taps, before any repair, as the floorplan stage reports it
+# A level whose outline is derived from a routed area holds that area at the target over its core;
+# otherwise the floorplan is sized on the scanned netlist with its taps, as the floorplan stage reports it
 set floorplan_report [read [open $out_dir/reports/2_floorplan.txt]]
 regexp {utilization_pct\s+([\d.]+)} $floorplan_report -> sized
-if {[dict get $target utilization] ne ""} {
+regexp {core_area_um2\s+([\d.]+)} $floorplan_report -> floorplan_core
+if {[dict get $target utilization] ne "" && [info exists routed_area_um2]} {
+  set derived [expr {100.0 * $routed_area_um2 / $floorplan_core}]
+  check {$derived <= [dict get $target utilization] && $derived >= [dict get $target utilization] - 1.0} \
+    [format "routed area %.0f um2 over the floorplan's core %.1f um2: %.2f%% against %.0f%%" \
+      $routed_area_um2 $floorplan_core $derived [dict get $target utilization]]
+  puts [format "info  utilization at floorplan %.2f%%" $sized]
+} elseif {[dict get $target utilization] ne ""} {
   check {abs($sized - [dict get $target utilization]) <= 1.0} \
     [format "utilization at floorplan %.2f%% against %.0f%%" $sized [dict get $target utilization]]
 }
