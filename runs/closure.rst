@@ -209,7 +209,9 @@ Own checks on run 10 and run 9
    * - clock levels at SS (bound 15 ps)
      - slices' register means +13.1, +11.5, +18.9 and -3.8 ps from the top's (638.1 ps); u_slice2 fails
    * - clock levels at FF
-     - within the bound
+     - within the bound (-10.3 to +1.0 ps)
+   * - idle-to-full power ratio (TT, extracted)
+     - slice 3.22% (0.239 / 7.420 mW), top with its slices 8.03% (4.376 / 54.470 mW), pass
 
 Flat timing reads the slices' ports within a few ps of the hierarchical figures, where run 7 read -207.4 ps of setup
 and -64.9 ps of hold there: balancing the top's tree against the slices' measured insertion delay closed the gap

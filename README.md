@@ -39,7 +39,7 @@ estimates.
 | channels between slices at most 12 um | 11.916 um | run 10, `scripts/utilization` |
 | SLVT at most 32% of cells | 5.85% over the block, 7.78% slice, 2.15% top | `scripts/slvt_share` on runs 9 and 10 |
 | static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 2.91%, VSS 3.43% with each bump modelled as its 30 um pad, not met (estimates) | runs 9 and 10, sign-off |
-| standard-cell idle power at most 15% of full load | slice 3.22% (run 9); top: see runs/closure.rst | `scripts/power_ratio` |
+| standard-cell idle power at most 15% of full load | slice 3.22% (0.239 / 7.420 mW), top with its slices 8.03% (4.376 / 54.470 mW); idle over one sweep window at the minimum rate (65,535 cycles), full load over the 10,000-cycle workload window, at TT with extracted parasitics | runs 9 and 10, `scripts/power_ratio` |
 | clock levels balanced within 15 ps | SS: slices +13.1, +11.5, +18.9, -3.8 ps from the top's register mean (u_slice2 over); FF: within 10.3 ps | run 10, `scripts/clock_levels` |
 
 Size: the block synthesizes to 133,206 cells (four slices of 22,082 and the top's 44,878) and routes to 159,337
