@@ -217,3 +217,30 @@ Flat timing reads the slices' ports within a few ps of the hierarchical figures,
 and -64.9 ps of hold there: balancing the top's tree against the slices' measured insertion delay closed the gap
 between the levels. Each level's insertion delay at SS is 638.1 ps for the top's registers and 343.7 ps inside a
 slice from its clock pin.
+
+Top ECO trial on run 10
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage is still a pass-through in the committed flow, so a trial ran a script of its own on a copy of run 10's
+routed database (outside the flow): the ECO stage under development, which reads the routed SPEF, repairs hold and
+setup, locks every cell that the repair left alone, destroys the wires of every net whose pins changed and routes
+them again, destroying the wires of any net whose pin the router finds without an access point (DRT-1231); before
+it, a buffer at each input port that reaches logic other than a register's data pin, and ``repair_design``.
+
+.. code-block:: text
+
+   eco: 14 input port buffers
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0046] Found 17 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   eco: 33 new or resized cells
+   eco: 85 nets to route again
+   [ERROR DRT-1231] Pin u_steer_xbar.u_crossbar.queue_data\[2933\]$_DFF_P_/SE does not have access point
+   [ERROR DRT-1231] Pin u_steer_xbar.u_crossbar.queue_data\[2334\]$_DFF_P_/SE does not have access point
+
+The flow's timer, with both corners loaded, read the worst hold as -4.8 ps where sign-off read -20.4 ps at FF, so
+its repair found 17 endpoints where sign-off finds 71; the input budgets count from the mean register arrival at
+each corner in sign-off, and the flow's session takes one reference for both. Repair on the extracted placement
+found one slew miss of the 24 that sign-off reads. Both access failures fell on SE pins, that is on the scan enable's
+buffered tree, whose nets reach thousands of pins; routing such a net again costs a detailed route over most of the
+spine. After the second access failure, the third detailed route's first pass grew from 1,089 to over 2,100 markers.

@@ -73,7 +73,9 @@ Open, each listed in `signoff/pending` with its figure:
   any reachable state and the sixth only moves cycles whose order the specification leaves free. The top's
   `levels` check stays open on it.
 - The ECO stage passes the routed database through unchanged at both levels, so the last timing misses above are not
-  yet repaired on the routed database.
+  yet repaired on the routed database. A trial ECO on a copy of run 10 (port buffers, slew and hold repair, 85 nets
+  routed again) met the router's missing access points on the scan enable's nets, and its detailed route did not
+  converge in the session (runs/closure.rst).
 - `make signoff` from a clean checkout has not been run and timed, and no release has been made.
 
 ## Layout of the repository
