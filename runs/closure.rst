@@ -243,4 +243,8 @@ its repair found 17 endpoints where sign-off finds 71; the input budgets count f
 each corner in sign-off, and the flow's session takes one reference for both. Repair on the extracted placement
 found one slew miss of the 24 that sign-off reads. Both access failures fell on SE pins, that is on the scan enable's
 buffered tree, whose nets reach thousands of pins; routing such a net again costs a detailed route over most of the
-spine. After the second access failure, the third detailed route's first pass grew from 1,089 to over 2,100 markers.
+spine. After the second access failure the third detailed route ended its first pass at 2,391 markers and its second at
+1,955, and then stopped on a third access failure, this time on an SI pin (``req_data[173]``). The script then
+destroyed every signal wire to route the whole top again on its guides; that route was stopped at the end of the
+session, so the trial gave no database to judge. The ECO stage stays a pass-through, and the top's last misses are
+not repaired.
