@@ -59,6 +59,24 @@ proc write_stage {stage} {
   file rename -force $out_dir/$stage.odb.tmp $out_dir/$stage.odb
 }
 
+# A net that shares its name with a cell, as the added clock buffers' nets do, stops Yosys from
+# reading the netlist and the SPEF reader from finding the net's nodes, so it is renamed. So does a
+# name that starts with a digit, as the delay chains' names after a numbered clock gate do, which
+# gets a prefix. Extraction and the ECO use the same names, so the ECO can read the routed SPEF.
+proc rename_for_netlist {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+    }
+  }
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regexp {^[0-9]} [$object getName]]} {
+      $object rename "gate_[$object getName]"
+    }
+  }
+}
+
 proc micron {dbu} {
   return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }

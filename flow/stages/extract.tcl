@@ -8,6 +8,7 @@ set_thread_count 4
 
 # The database is not written back, because extraction drops the router's patches
 read_db $out_dir/$stage.odb
+rename_for_netlist
 read_kit_liberty {SS}
 extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
 write_spef $out_dir/$stage.spef.tmp

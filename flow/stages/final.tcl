@@ -19,19 +19,7 @@ global_connect
 check_placement -verbose
 
 # NAMES
-# A net that shares its name with a cell, as the added clock buffers' nets do, stops Yosys from
-# reading the netlist, so it is renamed. So does a name that starts with a digit, as the delay
-# chains' names after a numbered clock gate do, which gets a prefix.
-foreach net [[ord::get_db_block] getNets] {
-  if {[[ord::get_db_block] findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
-foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
-  if {[regexp {^[0-9]} [$object getName]]} {
-    $object rename "gate_[$object getName]"
-  }
-}
+rename_for_netlist
 
 # DATABASE
 # Written before extraction, which drops the router's patches
