@@ -74,7 +74,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call run_stage,$(1),5_route,BLOCK=$(1) SDC_FILES="$$(word 1,$$(SDC_$(1)))" $$(OPENROAD) flow/stages/route.tcl)
 
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/5_route.odb FORCE
-	$$(call stamp,$$@,flow/stages/extract.tcl flow/stages/eco.tcl $$(FLOW_LIBRARY) flow/$(1)/setup.tcl $$(SDC_$(1)) $(BUILD)/$(1)/5_route.odb)
+	$$(call stamp,$$@,flow/stages/extract.tcl flow/stages/eco.tcl flow/stages/eco_route.tcl $$(FLOW_LIBRARY) flow/$(1)/setup.tcl $$(SDC_$(1)) $(BUILD)/$(1)/5_route.odb)
 $(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call run_stage,$(1),5_extract,BLOCK=$(1) STAGE=5_route $$(OPENROAD) flow/stages/extract.tcl)
 	$$(call run_stage,$(1),5_eco,BLOCK=$(1) SDC_FILES="$$(word 1,$$(SDC_$(1)))" $$(OPENROAD) flow/stages/eco.tcl)

@@ -71,7 +71,8 @@ set hold_buffer_percent 40              ;# the tree skew between gated and free 
 # ROUTING AND FILL
 set route_threads 8
 set eco_hold_margin_ps 5
-set eco_repair 0                       ;# the ECO's detailed route stalls on this database
+set eco_setup_margin_ps 0
+set eco_access_rounds 2                 ;# routes after DRT-1231 before every signal wire is routed again
 set routing_adjustment 0.25
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -79,7 +79,8 @@ set global_route_repair_design 1        ;# the reordered chains' wires (1.08 ns 
 set route_threads 8
 set route_passes 20                     ;# run 6 took 4.5 min a pass from pass 5 on, with 228 markers left at pass 14
 set eco_hold_margin_ps 5
-set eco_repair 0                       ;# as in the slice: the incremental detailed route stalled there (DRT-1231)
+set eco_setup_margin_ps 0
+set eco_access_rounds 2                 ;# routes after DRT-1231 before every signal wire is routed again
 set routing_adjustment 0.15
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

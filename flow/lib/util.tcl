@@ -33,7 +33,7 @@ proc read_kit_liberty {corners} {
 proc load_stage {stage corners} {
   global out_dir
   read_db $out_dir/$stage.odb
-  set ::clock_tree_built [expr {$stage in {4_cts 5_route 5_eco 6_final}}]
+  set ::clock_tree_built [expr {$stage in {4_cts 5_route 5_eco_global 5_eco 6_final}}]
   read_kit_liberty $corners
   read_constraints
   apply_routing_settings

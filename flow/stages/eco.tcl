@@ -4,42 +4,66 @@ set block_name $::env(BLOCK)
 source flow/$block_name/setup.tcl
 set out_dir build/$block_name
 set_thread_count $route_threads
+set stage_start [clock seconds]
 
 load_stage 5_route {SS FF}
+set block [ord::get_db_block]
+rename_for_netlist
+
+# PARASITICS
+# On a routed database the repair times every other net on the extracted parasitics and a net that
+# it changes on its global route, which the incremental router keeps up to date
+global_route -start_incremental
 foreach corner {SS FF} {
   read_spef -corner $corner $out_dir/5_route.spef
 }
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
-# A level whose ECO routing is not trusted passes its routed database through unchanged
-if {!$eco_repair} {
-  write_stage 5_eco
-  exit
+# Each net's pins, with the master, place and orientation of every cell on it
+proc net_connections {net} {
+  set connections {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend connections [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend connections [$bterm getName]
+  }
+  return [lsort $connections]
 }
 
-# REPAIR ON EXTRACTED PARASITICS
-set before {}
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
+set routed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set routed [$net getName] [net_connections $net]
+  }
+}
+
+# REPAIR
 repair_hold_paths $eco_hold_margin_ps
-repair_timing -setup -setup_margin 0
+# Setup is repaired by Vt swaps, sizing and pin swaps only. The moves that add or remove buffers need
+# global routes that reach every pin, and those restored from the guides did not at the top (RSZ-0074).
+repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap,sizeup,swap
 
 # LEGALIZATION
-# Only new and resized cells may move
-set changed {}
+# Every cell that the repair left alone is locked, so only new and resized cells move
 set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
+set changed 0
+foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   } else {
-    lappend changed $inst
+    incr changed
   }
 }
 detailed_placement
@@ -48,59 +72,46 @@ foreach inst $locked {
 }
 check_placement -verbose
 global_connect
-puts "eco: [llength $changed] new or resized cells"
+puts "eco: $changed new or resized cells"
 
-# ROUTING
-# The wires of every net at a new or resized cell, and at the cells around it, are routed again. With
-# the neighbours' wires kept, the router stopped on a neighbour's pin that had no access point left
-# (DRT-1231).
-set eco_clearance_um 3.0
-set boxes {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - [dbu $eco_clearance_um]}] [expr {[$box yMin] - [dbu $eco_clearance_um]}] \
-    [expr {[$box xMax] + [dbu $eco_clearance_um]}] [expr {[$box yMax] + [dbu $eco_clearance_um]}]]
-}
-set rerouted 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+# GLOBAL ROUTE
+# A net is routed again when its pins changed or a cell on it was resized or moved
+set rerouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  lassign [$inst getLocation] x y
-  set near 0
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr rerouted
-    }
+  set name [$net getName]
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [net_connections $net]} {
+    lappend rerouted $net
   }
 }
-puts "eco: $rerouted nets to route again"
+foreach net $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $out_dir/reports/5_eco_congestion.rpt
-# A router stop leaves the routed database as it was, and the hold misses go to sign-off
-if {[catch {detailed_route -output_drc $out_dir/reports/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  puts "eco: detailed routing stopped ($message), so the routed database passes unchanged"
-  file copy -force $out_dir/5_route.odb $out_dir/5_eco.odb
-  exit
-}
-if {[drt::detailed_route_num_drvs] > 0} {
-  puts "eco: [drt::detailed_route_num_drvs] router markers left, so the routed database passes unchanged"
-  file copy -force $out_dir/5_route.odb $out_dir/5_eco.odb
-  exit
-}
-check_antennas
 
-estimate_parasitics -global_routing
-report_stage 5_eco
-write_stage 5_eco
+write_stage 5_eco_global
+
+# DETAILED ROUTE
+# The router can stop with DRT-1231 on a pin of a net that the ECO did not touch. The next round
+# destroys that net's wires too, and once eco_access_rounds such rounds have stopped as well, the
+# last round destroys every signal wire and routes the whole block on its guides. Each round has a
+# session of its own, because a session that had stopped on DRT-1231 routed far worse when started
+# again.
+file delete -force $out_dir/5_eco_access.txt
+for {set round 1} {1} {incr round} {
+  set ::env(ECO_ROUND) $round
+  set command [list openroad -no_init -no_splash -threads $route_threads -exit flow/stages/eco_route.tcl]
+  if {![catch {exec {*}$command >@ stdout 2>@ stderr} message options]} {
+    break
+  }
+  lassign [dict get $options -errorcode] kind process status
+  if {$kind ne "CHILDSTATUS" || $status != 2 || $round > $eco_access_rounds + 1} {
+    error "eco: detailed routing failed in round $round ($message)"
+  }
+}
+puts "eco: [expr {[clock seconds] - $stage_start}] s"
