@@ -71,7 +71,6 @@ set clock_delay_buffer BUFx2_ASAP7_75t_L
 set test_controls {scan_en test_mode}
 set setup_margin_ps 10
 set hold_margin_ps 10
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40              ;# the tree skew between gated and free branches costs hold buffers
 set global_route_repair_design 1        ;# the reordered chains' wires (1.08 ns slew) and the output registers' wires (70.7 fF) in run 7
 

@@ -148,16 +148,11 @@ proc report_stage {stage} {
 }
 
 # Hold repair with the test controls free, so that the shift paths through SI get their repair too.
-# A level may free delay cells for it, which give more delay for their area than buffers.
+# The kit's delay cells (HB1xp67 to HB4xp67) stay on the dont-use list, because the router's
+# markers at the top gathered on their pins.
 proc repair_hold_paths {margin_ps} {
   global test_controls hold_buffer_percent
   unset_case_analysis [get_ports $test_controls]
-  if {[info exists ::hold_cells]} {
-    unset_dont_use $::hold_cells
-  }
   repair_timing -hold -hold_margin $margin_ps -max_buffer_percent $hold_buffer_percent
-  if {[info exists ::hold_cells]} {
-    set_dont_use $::hold_cells
-  }
   set_case_analysis 0 [get_ports $test_controls]
 }
