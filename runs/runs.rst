@@ -163,6 +163,28 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      - 3,865
      - 55.1%
+   * - 5
+     - slice
+     - 3c0c506, ECO trial at a 10 ps hold margin
+     - ECO, detailed route, extracted
+     - +35.0
+     - 0
+     - +8.0 (FF)
+     -
+     - 0
+     - 3,938
+     - 55.2%
+   * - 5
+     - slice
+     - 3c0c506, ECO trial
+     - sign-off, nine layout and timing checks (SIGNOFF PARTIAL)
+     - +28.4
+     - 0
+     - +8.0
+     -
+     - 0 (36 of 143 windows)
+     - 3,871
+     - 55.2%
    * - 3
      - top
      - 3a384d0 (queues 4 and 2)
@@ -284,6 +306,7 @@ Records
    top_route
    top_final
    top_power_ratio
+   eco_trial
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` are drawn by ``scripts/picture.py`` from the DEF of
 runs 2 and 3 after placement. ``fpr_slice_place_worst_path.txt`` and ``fpr_top_place_worst_path.txt`` are the first

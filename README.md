@@ -56,8 +56,9 @@ Open, each listed in `signoff/pending` or in the sign-off run's report (runs/top
 - Mutants: the slice catches 24 of 30 against 26 (the top 27); five survivors leave the ports unchanged in every
   run and seed tried, and the sixth changes only cycles whose order the specification leaves free.
 - Slice utilization: 55.1% routed against 52%.
-- The ECO stage passes the routed database through unchanged at both levels: its incremental detailed route adds
-  markers instead of clearing them (runs/top_final.rst).
+- The ECO stage repairs hold and setup on the routed database and routes the changed nets again. It has run on the
+  routed slice (clean, 76 minutes on four threads) and at the top only up to its detailed route (runs/eco_trial.rst).
+  The top now repairs hold without the kit's delay cells, and has not been built so.
 - The SDC limits no clock-path slew, so that own check is not needed; sign-off's clocks check passed at the slice
   (worst clock slew 36.3 ps) and fails at the top as above.
 
