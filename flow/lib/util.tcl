@@ -33,7 +33,7 @@ proc read_kit_liberty {corners} {
 proc load_stage {stage corners} {
   global out_dir
   read_db $out_dir/$stage.odb
-  set ::clock_tree_built [expr {$stage in {4_cts 5_route 5_eco 6_final}}]
+  set ::clock_tree_built [expr {$stage in {4_cts 5_route 5_eco_global 5_eco 6_final}}]
   read_kit_liberty $corners
   read_constraints
   apply_routing_settings
@@ -57,6 +57,24 @@ proc write_stage {stage} {
   global out_dir
   write_db $out_dir/$stage.odb.tmp
   file rename -force $out_dir/$stage.odb.tmp $out_dir/$stage.odb
+}
+
+# A net that shares its name with a cell, as the added clock buffers' nets do, stops Yosys from
+# reading the netlist and the SPEF reader from finding the net's nodes, so it is renamed. So does a
+# name that starts with a digit, as the delay chains' names after a numbered clock gate do, which
+# gets a prefix. Extraction and the ECO use the same names, so the ECO can read the routed SPEF.
+proc rename_for_netlist {} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+    }
+  }
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regexp {^[0-9]} [$object getName]]} {
+      $object rename "gate_[$object getName]"
+    }
+  }
 }
 
 proc micron {dbu} {

@@ -72,10 +72,10 @@ Open, each listed in `signoff/pending` with its figure:
 - Slice mutants: 24 of 30 caught against 26, after three attempts at better tests; five survivors change no port in
   any reachable state and the sixth only moves cycles whose order the specification leaves free. The top's
   `levels` check stays open on it.
-- The ECO stage passes the routed database through unchanged at both levels, so the last timing misses above are not
-  yet repaired on the routed database. A trial ECO on a copy of run 10 (port buffers, slew and hold repair, 85 nets
-  routed again) met the router's missing access points on the scan enable's nets, and its detailed route did not
-  converge in the session (runs/closure.rst).
+- The ECO stage now repairs hold and setup on the routed database's extracted parasitics and routes the changed
+  nets again, in rounds that release the nets where the router finds no pin access (DRT-1231). It ran clean on a
+  copy of the slice's routed database (hold -1.6 to +8.0 ps, 76 minutes on four threads) and at the top only up to
+  its detailed route (runs/eco_trial.rst); runs 9 and 10 were built with the earlier pass-through stage.
 - `make signoff` from a clean checkout has not been run and timed, and no release has been made.
 
 ## Layout of the repository
