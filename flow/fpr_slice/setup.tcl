@@ -46,6 +46,7 @@ set strap_layers {M5 M6}
 set supply_pin_layer M7
 set supply_pin_width_um 0.544
 set supply_pin_pitch_um 5.4
+set supply_pin_piece_um 10.0            ;# pin pieces in the abstract, for the top's IR analysis
 set macro_strap_pitch_um 1.08
 
 # PLACEMENT

@@ -21,8 +21,33 @@ if {![info exists ::env(CORNER)]} {
   close $channel
   set start [string first "  OBS" $text]
   set obstructions [regsub -all -line {RECT\s.*;} [string range $text $start end] $outline]
+  set pins [string range $text 0 [expr {$start - 1}]]
+
+  # Each supply pin strap is written in pieces. The top's IR analysis draws a block's current at the
+  # centre of each pin shape, which for whole straps puts the slice's full current on the M8 straps
+  # across its middle, where the slice's own grid spreads it over the whole height.
+  foreach net {VDD VSS} {
+    set first [string first "  PIN $net\n" $pins]
+    set last [string first "  END $net\n" $pins $first]
+    set section [string range $pins $first $last]
+    set pieces {}
+    foreach line [split $section \n] {
+      if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1] &&
+          $y1 - $y0 > 2 * $supply_pin_piece_um} {
+        set count [expr {int(($y1 - $y0) / $supply_pin_piece_um)}]
+        set step [expr {($y1 - $y0) / $count}]
+        for {set piece 0} {$piece < $count} {incr piece} {
+          lappend pieces [format "%sRECT  %s %.3f %s %.3f ;" $indent $x0 [expr {$y0 + $piece * $step}] $x1 \
+            [expr {$piece == $count - 1 ? $y1 : $y0 + ($piece + 1) * $step}]]
+        }
+      } else {
+        lappend pieces $line
+      }
+    }
+    set pins [string replace $pins $first $last [join $pieces \n]]
+  }
   set channel [open $out_dir/views/$design.lef w]
-  puts -nonewline $channel "[string range $text 0 [expr {$start - 1}]]$obstructions"
+  puts -nonewline $channel "$pins$obstructions"
   close $channel
   file delete $out_dir/views/$design.lef.tmp
   exit
