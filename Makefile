@@ -122,7 +122,8 @@ signoff:
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The project's own checks on the final databases, each filing its miss in signoff/pending
-OWN_CHECKS := scan-shift scan-shift-top slvt-share xcheck flat-timing clock-levels utilization power-ratio
+OWN_CHECKS := scan-shift scan-shift-top slvt-share xcheck flat-timing clock-levels utilization power-ratio \
+  latency-netlist
 own-checks: $(OWN_CHECKS)
 .PHONY: own-checks flat-timing clock-levels utilization power-ratio
 flat-timing:
@@ -216,6 +217,7 @@ xcheck:
 xcheck-selftest:
 	scripts/xcheck-selftest
 include mk/handoff.mk
+include mk/latency.mk
 
 # The worst table read-cycle path of the routed slice
 read-cycle-path:

@@ -394,6 +394,7 @@ Records
    top_route
    top_final
    top_power_ratio
+   top_latency_netlist
    closure
    eco_trial
 
