@@ -18,6 +18,7 @@ set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
 set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set port_buffer_cell {BUFx2_ASAP7_75t_L A Y}
 set port_buffers {-outputs}             ;# input registers stand at their pins, within the 530 ps input budget
+set logic_input_buffers 1               ;# but inputs that meet logic get a buffer
 
 # FLOORPLAN
 set slice_master fpr_slice
@@ -65,23 +66,30 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 20
 set clock_cluster_diameter_um 40
-set clock_max_wire_um 60
+set clock_max_wire_um 45                ;# run 10's longest leaf gave 60.6 ps of clock slew at TT
 set macro_clock_lead_ps 80             ;# rule table clocks ahead of the registers at SS
 set macro_group_um 4                   ;# one leaf buffer for each rule table
 set macro_leaf_buffer BUFx12_ASAP7_75t_L
 set gate_balance_share 0.5             ;# gated branches are delayed up to the median register's arrival
 set clock_balance_tolerance_ps 15
+set clock_block_tolerance_ps 6
+set clock_block_offset_ps -10           ;# routing moved run 10's slices 11 ps later against the top's registers
+set port_register_window_ps 25
+set port_register_target_ps 5
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set test_controls {scan_en test_mode}
 set setup_margin_ps 25                   ;# run 7 lost 88 ps from global route to sign-off
 set hold_margin_ps 10
+set input_hold_margin_ps 35             ;# sign-off read input ports' hold 30 ps under the margin at global route in run 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40              ;# the tree skew between gated and free branches costs hold buffers
+set repair_design_options {-slew_margin 20}   ;# routing took run 10's slew 16% over the limit on 24 pins
 set global_route_repair_design 1        ;# the reordered chains' wires (1.08 ns slew) and the output registers' wires (70.7 fF) in run 7
 
 # ROUTING AND FILL
 set route_threads 8
 set eco_hold_margin_ps 5
+set eco_input_hold_margin_ps 15        ;# the flow read the routed top's input hold 9 ps better than sign-off
 set eco_setup_margin_ps 0
 set eco_access_rounds 2                 ;# routes after DRT-1231 before every signal wire is routed again
 set routing_adjustment 0.15

@@ -65,6 +65,15 @@ proc tree_nets {root_net} {
   return $found
 }
 
+proc net_driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 proc net_driver_pin {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -311,6 +320,36 @@ proc balance_gated_groups {clock share tolerance_ps delay_master} {
   }
   puts [format "gated groups: %d gates, %d registers, target %.1f ps" [llength $groups] $total $target]
 
+  # Late groups first move their gate one tree buffer up, since no buffer can make them earlier. The
+  # tree builder's own delay buffers left run 10's ingress gates up to 44 ps late.
+  foreach pass {0 1} {
+    set advanced 0
+    foreach group $groups {
+      lassign $group gate mean count
+      if {$mean - $target <= $tolerance_ps} {
+        continue
+      }
+      set clock_input [$gate findITerm CLK]
+      set driver [net_driver_iterm [$clock_input getNet]]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set upstream [[[$driver getInst] findITerm A] getNet]
+      if {$upstream eq "NULL" || [llength [$upstream getBTerms]] > 0} {
+        continue
+      }
+      $clock_input disconnect
+      $clock_input connect $upstream
+      incr advanced
+    }
+    if {$advanced == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set groups [gated_groups $clock]
+    puts [format "gated groups: %d late gates moved up the tree" $advanced]
+  }
+
   # A first chain from an assumed stage delay, then a second pass with the delay measured
   set step 18.0
   set added 0
@@ -376,8 +415,8 @@ proc block_insertion_ps {insertion_file} {
 # Each hardened block's clock pin gets a chain of delay buffers, so that its registers arrive with
 # the top's mean by the registers' insertion delay written with its views. One stage goes in first to measure the stage delay,
 # and a last pass trims what the second left.
-proc balance_block_clocks {clock insertion_ps tolerance_ps delay_master} {
-  set target [mean_register_arrival_ps]
+proc balance_block_clocks {clock insertion_ps tolerance_ps delay_master {offset_ps 0.0}} {
+  set target [expr {[mean_register_arrival_ps] + $offset_ps}]
   set blocks {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst findITerm $clock] ne "NULL" &&
@@ -434,5 +473,107 @@ proc balance_block_clocks {clock insertion_ps tolerance_ps delay_master} {
     set inst [lindex $item 0]
     puts [format "block clock: %s pin now at %.1f ps" [$inst getName] [arrival_ps [iterm_pin [$inst findITerm $clock]]]]
   }
+  return $added
+}
+
+# Registers on port paths whose clock arrives more than window_ps before the mean get delay buffers,
+# one chain for the early registers of each leaf net, up to target_ps before the mean. Their window
+# counts from the mean of every register, as the port budgets do.
+proc port_registers {clock excluded_ports} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $excluded_ports} {
+      lappend inputs $port
+    }
+  }
+  set pins {}
+  foreach path_end [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    lappend pins [get_property $path_end endpoint]
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint] {
+    lappend pins [get_property $path_end startpoint]
+  }
+  set names {}
+  foreach pin $pins {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set clocks [lmap found [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks] {get_name $found}]
+    if {$clock in $clocks} {
+      dict set names [get_full_name $cell] [sta::sta_to_db_pin [get_pins -of_objects $cell -filter "name == CLK"]]
+    }
+  }
+  return [dict values $names]
+}
+
+proc clock_mean_arrival_ps {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set arrival [arrival_ps $pin]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+proc early_port_groups {registers mean window_ps} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach clock_input $registers {
+    set arrival [arrival_ps [iterm_pin $clock_input]]
+    if {$arrival ne "" && $mean - $arrival > $window_ps} {
+      dict lappend groups [[$clock_input getNet] getName] [list $clock_input $arrival]
+    }
+  }
+  return $groups
+}
+
+proc balance_port_registers {clock excluded_ports window_ps target_ps delay_master} {
+  set block [ord::get_db_block]
+  set registers [port_registers $clock $excluded_ports]
+  set mean [clock_mean_arrival_ps $clock]
+  set step 15.0
+  set added 0
+  foreach pass {0 1 2} {
+    set groups [early_port_groups $registers $mean $window_ps]
+    puts [format "port registers: %d, pass %d, %d early by more than %.0f ps in %d leaf nets" \
+      [llength $registers] $pass [llength [concat {*}[dict values $groups]]] $window_ps [dict size $groups]]
+    if {[dict size $groups] == 0} {
+      break
+    }
+    dict for {net_name members} $groups {
+      set earliest [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+      set stages [expr {max(1, int(round(($mean - $target_ps - $earliest) / $step)))}]
+      lassign [[lindex $members 0 0] getAvgXY] ok x y
+      set net [$block findNet $net_name]
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        set name "[string map {[ _ ] _ . _} $net_name]_port_delay_${pass}_$stage"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [new_clock_net $name]
+        [$buffer findITerm Y] connect $net
+        incr added
+      }
+      foreach member $members {
+        set clock_input [lindex $member 0]
+        $clock_input disconnect
+        $clock_input connect $net
+      }
+    }
+    estimate_parasitics -placement
+    set mean [clock_mean_arrival_ps $clock]
+  }
+  puts [format "port registers: %d delay buffers, mean %.1f ps" $added $mean]
   return $added
 }

@@ -170,8 +170,62 @@ proc repair_hold_paths {margin_ps} {
   }
   unset_case_analysis [get_ports $test_controls]
   repair_timing -hold -hold_margin $shift_margin_ps -max_buffer_percent $hold_buffer_percent
+
+  # INPUT PORTS
+  # A level may hold the paths from its input ports to a wider margin. Sign-off counts their budgets
+  # from each corner's own mean clock arrival and read them 9 ps worse than this multi-corner session
+  # on top run 10's routed database, where detailed routing had already taken 21 ps from them.
+  if {[info exists ::input_hold_margin_ps]} {
+    set launchers [all_registers]
+    foreach master [concat $::macros [expr {[info exists ::hardened_blocks] ? $::hardened_blocks : {}}]] {
+      set launchers [concat $launchers [get_cells -quiet -filter "ref_name == $master" *]]
+    }
+    set_false_path -hold -from $launchers
+    repair_timing -hold -hold_margin $::input_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+    unset_path_exceptions -hold -from $launchers
+  }
   if {[info exists ::hold_cells]} {
     set_dont_use $::hold_cells
   }
   set_case_analysis 0 [get_ports $test_controls]
+}
+
+# A buffer at each input port whose net reaches more than register data pins and buffers. Ports that
+# drive only registers keep those registers at their pins.
+proc buffer_logic_inputs {buffer} {
+  lassign $buffer master input output
+  set block [ord::get_db_block]
+  set clocks [expr {[info exists ::clock_pins] ? $::clock_pins : {}}]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clocks || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[$cell isBlock] || !([regexp {^(BUF|HB)} [$cell getName]] ||
+          ([regexp {^(DFF|SDF)} [$cell getName]] && $pin eq "D"))} {
+        set logic 1
+      }
+    }
+    if {!$logic} {
+      continue
+    }
+    set name "input[incr count]_[$bterm getName]"
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [string map {[ _ ] _} $name]]
+    set loads [odb::dbNet_create $block [string map {[ _ ] _} "${name}_net"]]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $loads
+    }
+    [$inst findITerm $input] connect $net
+    [$inst findITerm $output] connect $loads
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+  }
+  puts "input buffers: $count ports"
 }

@@ -46,6 +46,9 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+if {[info exists eco_input_hold_margin_ps]} {
+  set input_hold_margin_ps $eco_input_hold_margin_ps
+}
 repair_hold_paths $eco_hold_margin_ps
 # Setup is repaired by Vt swaps, sizing and pin swaps only. The moves that add or remove buffers need
 # global routes that reach every pin, and those restored from the guides did not at the top (RSZ-0074).

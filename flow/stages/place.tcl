@@ -24,7 +24,10 @@ stitch_scan_chains $scan_chains $asynchronous_inputs $scan_band_um $out_dir/repo
 estimate_parasitics -placement
 unset_case_analysis [get_ports $test_controls]
 buffer_ports {*}[expr {[info exists port_buffers] ? $port_buffers : {-inputs -outputs}}]
-repair_design
+if {[info exists logic_input_buffers] && $logic_input_buffers} {
+  buffer_logic_inputs $port_buffer_cell
+}
+repair_design {*}[expr {[info exists repair_design_options] ? $repair_design_options : {}}]
 set_case_analysis 0 [get_ports $test_controls]
 
 # DETAILED PLACEMENT

@@ -28,7 +28,7 @@ if {$overflow_cells > 0} {
 # afterwards
 estimate_parasitics -global_routing
 if {[info exists global_route_repair_design] && $global_route_repair_design} {
-  repair_design
+  repair_design {*}[expr {[info exists repair_design_options] ? $repair_design_options : {}}]
 }
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold_paths $hold_margin_ps
