@@ -16,16 +16,12 @@ estimate_parasitics -placement
 # BALANCE
 # The branches below the synthesized clock gates and the slices' clock pins are brought to the
 # registers' arrival by delay buffers, the slices counting their registers' insertion delay
-balance_gated_groups $clock_port $gate_balance_share $clock_balance_tolerance_ps $clock_delay_buffer
+balance_gated_groups $clock_port $gate_balance_share $clock_balance_tolerance_ps $clock_delay_buffer \
+  $gate_advance_passes
 set slice_insertion [block_insertion_ps build/$slice_master/views/${slice_master}_SS.insertion]
 balance_block_clocks $clock_port $slice_insertion $clock_block_tolerance_ps $clock_delay_buffer $clock_block_offset_ps
 lassign [attach_macro_clocks $macro_clocks $macro_clock_lead_ps $macro_group_um $clock_root_buffer \
   $macro_leaf_buffer] target measured
 puts [format "macro clock: %.1f ps against %.1f ps" $measured $target]
-
-# PORT REGISTERS
-# Run 10's earliest port registers were 69 ps before the mean at SS, against a window of 58.8 ps
-balance_port_registers $clock_port [concat $clock_pins $test_controls] $port_register_window_ps $port_register_target_ps \
-  $clock_delay_buffer
 
 report_clock_latency -clock $clock_port > $out_dir/reports/4_cts_latency.txt

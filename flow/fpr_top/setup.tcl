@@ -70,11 +70,12 @@ set clock_max_wire_um 45                ;# run 10's longest leaf gave 60.6 ps of
 set macro_clock_lead_ps 80             ;# rule table clocks ahead of the registers at SS
 set macro_group_um 4                   ;# one leaf buffer for each rule table
 set macro_leaf_buffer BUFx12_ASAP7_75t_L
+set gate_advance_passes 2              ;# late gated groups move up the tree at most twice
 set gate_balance_share 0.5             ;# gated branches are delayed up to the median register's arrival
 set clock_balance_tolerance_ps 15
 set clock_block_tolerance_ps 6
 set clock_block_offset_ps -10           ;# routing moved run 10's slices 11 ps later against the top's registers
-set port_register_window_ps 25
+set port_register_window_ps 25         ;# run 10's earliest port registers were 69 ps before the mean at SS, against 58.8 ps
 set port_register_target_ps 5
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set test_controls {scan_en test_mode}

@@ -302,7 +302,7 @@ proc gated_groups {clock} {
 # The tree builder balances the branches below clock gates only coarsely. Each gate whose registers
 # arrive more than tolerance_ps ahead of the target gets a chain of delay buffers at its clock input,
 # the target being the arrival that share of the gated registers reach.
-proc balance_gated_groups {clock share tolerance_ps delay_master} {
+proc balance_gated_groups {clock share tolerance_ps delay_master {advance_passes 0}} {
   set groups [gated_groups $clock]
   set weighted {}
   set total 0
@@ -320,9 +320,9 @@ proc balance_gated_groups {clock share tolerance_ps delay_master} {
   }
   puts [format "gated groups: %d gates, %d registers, target %.1f ps" [llength $groups] $total $target]
 
-  # Late groups first move their gate one tree buffer up, since no buffer can make them earlier. The
-  # tree builder's own delay buffers left run 10's ingress gates up to 44 ps late.
-  foreach pass {0 1} {
+  # A level may first move late groups' gates one tree buffer up, since no buffer can make them
+  # earlier. The tree builder's own delay buffers left top run 10's ingress gates up to 44 ps late.
+  for {set pass 0} {$pass < $advance_passes} {incr pass} {
     set advanced 0
     foreach group $groups {
       lassign $group gate mean count

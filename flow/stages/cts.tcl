@@ -18,6 +18,15 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# PORT REGISTERS
+# A level may delay its early port registers towards the clock's mean. They are measured only now,
+# because with the constraints read before the tree 272 of them read more than 25 ps early, against 7 after it.
+if {[info exists port_register_window_ps]} {
+  balance_port_registers $clock_port [concat $clock_pins $test_controls] $port_register_window_ps \
+    $port_register_target_ps $clock_delay_buffer
+  estimate_parasitics -placement
+}
+
 # SCAN ORDER
 reorder_scan_chains $scan_chains $asynchronous_inputs $scan_band_um $scan_bin_ps $out_dir/reports/scan_order.txt
 estimate_parasitics -placement
