@@ -16,7 +16,7 @@ file delete -force $congestion_report
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report -verbose
 set overflow_cells 0
 if {[file exists $congestion_report]} {
-  set overflow_cells [regexp -all {<item>} [exec cat $congestion_report]]
+  set overflow_cells [regexp -all {<item>|violation type} [exec cat $congestion_report]]
 }
 if {$overflow_cells > 0} {
   write_stage 5_grt_overflow
@@ -35,8 +35,15 @@ repair_hold_paths $hold_margin_ps
 detailed_placement
 check_placement -verbose
 global_connect
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_route_congestion_repair.rpt
+# The repaired nets are routed again from scratch. The incremental router left trial run 11 with
+# overflow in eight GCells that straddle a slice's edge, where it could not rip up older routes.
+set congestion_report $out_dir/reports/5_route_congestion_repair.rpt
+file delete -force $congestion_report
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [regexp -all {<item>|violation type} [exec cat $congestion_report]] > 0} {
+  write_stage 5_grt_overflow
+  error "global route after repair: congestion left, see $congestion_report"
+}
 estimate_parasitics -global_routing
 report_stage 5_grt
 write_stage 5_grt
