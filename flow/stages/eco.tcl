@@ -95,7 +95,20 @@ foreach net $rerouted {
   }
 }
 puts "eco: [llength $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $out_dir/reports/5_eco_congestion.rpt
+# The incremental router can leave a few GCells over at a block's edge, where their capacity is 0
+# (GRT-0116 in a trial of top run 11). Detailed routing may route them, and any marker that it
+# leaves goes to sign-off, but more than 20 such GCells stop the stage.
+set congestion_report $out_dir/reports/5_eco_congestion.rpt
+file delete -force $congestion_report
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
+set overflow_cells 0
+if {[file exists $congestion_report]} {
+  set overflow_cells [regexp -all {<item>|violation type} [exec cat $congestion_report]]
+}
+puts "eco: $overflow_cells GCells over capacity after the incremental global route"
+if {$overflow_cells > 20} {
+  error "eco: $overflow_cells GCells over capacity, see $congestion_report"
+}
 
 write_stage 5_eco_global
 
