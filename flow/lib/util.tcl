@@ -190,12 +190,18 @@ proc repair_hold_paths {margin_ps} {
   set_case_analysis 0 [get_ports $test_controls]
 }
 
-# A buffer at each input port whose net reaches more than register data pins and buffers. Ports that
-# drive only registers keep those registers at their pins.
+# A buffer at each input port other than a clock whose net reaches more than register data pins and
+# buffers. Ports that drive only registers keep those registers at their pins. Run 11 left the resets
+# out with the clocks, and sign-off found them unbuffered.
 proc buffer_logic_inputs {buffer} {
   lassign $buffer master input output
   set block [ord::get_db_block]
-  set clocks [expr {[info exists ::clock_pins] ? $::clock_pins : {}}]
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clocks [get_full_name $source]
+    }
+  }
   set count 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
