@@ -109,3 +109,121 @@ Each change answers a miss of run 10's sign-off:
 - Clock leaves are repaired at 45 um instead of 60 um (run 10's clock slew of 60.6 ps at one pin).
 - After repair at global route every net is routed globally again. The incremental router left a trial of these
   settings with overflow in eight GCells along a slice's edge (GRT-0116), with capacity 0 there.
+
+Top, run 11
+-----------
+
+The top was built by ``make top-final`` on the views of slice run 11 (8 threads for routing, 4 elsewhere): placement
+and the tree at commit b0d5be1, routing at 5a504f9, the ECO stage and the final database at 7a6be95. The slice's views were taken as they stood (``make -o``), because the flow library had changed in the top's
+commits in code that the slice's settings leave unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 10
+     - run 11
+   * - input port buffers
+     - none
+     - 27
+   * - hold cells after the tree (functional and shift, input ports)
+     - 7,081
+     - 8,254 and 587
+   * - setup WNS after placement / tree / global route (ps)
+     - +98.8 / +18.4 / +25.1
+     - +98.8 / -0.7 / +4.9
+   * - global routing's extra iterations
+     - 2, no overflow
+     - 2, no overflow, and none after the repair's second global route
+   * - detailed routing
+     - 8 passes, 0 markers
+     - 8 passes, 0 markers (30,392, 5,987, 4,945, 286, 29, 4, 4, 0)
+   * - route stage
+     - 1 h 29 min
+     - 1 h 46 min
+   * - flow's extraction before the ECO, setup / hold
+     - -7.2 ps / -11.0 ps
+     - -6.8 ps / -0.4 ps
+
+Setup at global route came out 20 ps lower than in run 10, because the repair's nets were now routed again with all
+others. The ECO stage read -6.8 ps of setup and -0.4 ps of hold on the routed database, and repaired them with two Vt
+swaps and six hold buffers (+8.4 ps and +5.1 ps in its own timer). No input path was under its 15 ps margin. Its
+incremental global route left no GCell over capacity.
+
+The ECO stage's detailed route was slow on this database. Its first round ran three passes in 40 minutes, with
+1,033 and then 872 violations in the whole block, before it stopped on a pin without access::
+
+   [ERROR DRT-1231] Pin u_steer_xbar.u_crossbar.g_source\[1\].entry_data\[627\]$_DFF_P_/D does not have access point
+   eco: round 2 routes the nets of 1 pins without access point again
+
+Its second round was stopped after its pin access, so that a sign-off run could finish in the session. The final
+database and GDS were then written from the routed database (``5_route.odb`` in place of ``5_eco.odb``) by
+``flow/stages/final.tcl`` and ``flow/stages/gds.py`` in a clone at commit 7a6be95, outside make, and sign-off and the
+project's own checks ran there. Everything below therefore describes run 11 without the ECO's eight changed cells.
+
+Sign-off of run 11
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/fpr_top.toml -j 6`` on the routed database without the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 10
+     - run 11
+   * - slack, setup at SS
+     - -7.2 ps, 4 endpoints
+     - -6.8 ps, 6 endpoints (``u_slice2`` ``res_valid`` into ``g_egress[0]``)
+   * - slack, hold
+     - -15.0 ps at SS, -20.4 ps at FF (71 endpoints, input ports)
+     - -0.4 ps at FF, 1 endpoint (``g_ingress[2]`` ``stage0_hdr[121]`` to ``stage1_port[11]``)
+   * - electrical
+     - 24 slew misses up to 0.373 ns, 16 ports without a buffer
+     - 94 slew misses up to 0.434 ns, most on one net of 73 loads; 2 ports without a buffer (the resets)
+   * - clocks
+     - port skew 69.1 ps (85 port registers), clock slew 60.6 ps at one pin
+     - port skew 114.0 ps at SS (35 port registers), 82.7 ps at TT, 66.1 ps at FF; clock slew within 60 ps
+   * - IR drop VDD / VSS (estimates)
+     - 2.91% / 3.43%
+     - 1.38% / 1.94%, pass
+   * - routing, DRC, LVS
+     - clean
+     - routing and LVS clean, DRC see below
+
+The slew misses lie mostly on ``net1841``, which a ``BUFx10`` (``place1842``) drives to 73 ``AO222x2`` inputs.
+Repair at global route held it to the 20% margin, and the second global route, which took the repaired nets with all
+others, lengthened it. The port skew's earliest registers sit in ``u_return_xbar`` and ``u_steer_xbar`` on the tree's
+register branch, 114 ps before the mean at SS, although the tree stage saw only 18 port registers more than 25 ps
+early and delayed them. The hold misses at the input ports are gone: the input registers' gates now hang higher
+on the tree, and the input paths were repaired to 35 ps.
+
+Own checks of run 11
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, top (24 chains) and slice (4 chains)
+     - pass
+   * - four-state run
+     - pass
+   * - SLVT share
+     - 2.11% top, 7.76% slice, 5.78% over the block, pass
+   * - slice utilization, channels
+     - 52.00%, 11.916 um, pass
+   * - latency with both final netlists (``make latency-netlist``)
+     - 10 cycles from a random start and from all ones, pass
+   * - flat timing
+     - func SS setup -6.2 ps (6 endpoints, -4.5 ps at the slices' ports), hold -22.2 ps from input ports (4
+       endpoints); func and shift FF hold -0.7 ps at the slices' ports (5 endpoints); fail
+   * - clock levels (bound 15 ps)
+     - slices' register means at SS -10.9, -9.9, -7.5, -14.1 ps from the top's (661.1 ps), at FF -18.0, -17.5,
+       -14.7, -19.2 ps; fail at FF
+
+The slices' clock pins were aimed 10 ps ahead of the top's registers to answer run 10's drift at SS. At SS the
+slices' mean moved from +9.9 ps (run 10) to -10.6 ps, and at FF from a range of -10.3 to +1.0 ps to one of -19.2 to
+-14.7 ps, so the aim overshot at FF. The slices read 7 to 15 ps earlier at FF than at SS for the same tree, so the aim
+needs to sit where both corners stay within the bound.

@@ -372,6 +372,62 @@ synthesized. Hold is reported once the clock tree exists.
      - 0 markers, clean DRC and LVS
      - 8,845
      -
+   * - 11
+     - slice
+     - 3c0c506, flow at f72a630 (run 9's settings, ECO stage)
+     - ECO, detailed route, extracted
+     - +45.1
+     - 0
+     - +8.8
+     -
+     - 0 markers
+     - 3,957
+     - 52.0%
+   * - 11
+     - slice
+     - 3c0c506
+     - sign-off, routed GDS (SIGNOFF OPEN, mutants only)
+     - +45.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,957
+     - 52.00%
+   * - 11
+     - top
+     - 3c0c506, flow at b0d5be1 and 5a504f9: input buffers at logic, gates moved up the tree, port registers and
+       slices balanced, input hold at 35 ps, second global route after repair
+     - global route and repair
+     - +4.9
+     - 0
+     - +10.0
+     - 0 after 2 extra iterations, 0 after repair
+     -
+     - 9,105
+     - 86.7%
+   * - 11
+     - top
+     - 3c0c506
+     - detailed route (8 passes), extracted
+     - -6.8
+     - -28.9
+     - -0.4
+     - 0
+     - 0 markers
+     - 9,105
+     - 86.7%
+   * - 11
+     - top
+     - 3c0c506, routed database without the ECO (stopped), final written at 7a6be95
+     - sign-off, routed GDS (SIGNOFF FAIL: slack, electrical, clocks, levels)
+     - -6.8
+     - -28.9
+     - -0.4
+     - 0
+     - see run11
+     - 9,105
+     - 86.7%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.

@@ -6,41 +6,43 @@ per-pipe ingress with a CRC-16 hash and a rule-table read, a 4x4 steering crossb
 (each a 2-way, 512-entry fragment table rebanked onto eight 128x64 two-port macros, a 256-entry park store and a
 sweeper), a 4x4 return crossbar and a register port on its own 100 MHz clock.
 
-<img src="runs/fpr_top_run10_final.png" alt="Routed top of run 10: four slices around the spine, rule tables at its west end" width="450">
+<img src="runs/fpr_top_run11_final.png" alt="Routed top of run 11: four slices around the spine, rule tables at its west end" width="450">
 
-The picture is the routed top of run 10 (272.11 x 295.92 um), with the slices drawn as their abstracts. The colour in
+The picture is the routed top of run 11 (272.11 x 295.92 um), with the slices drawn as their abstracts. The colour in
 the spine and the channels is the standard-cell area per 2.7 um bin, the hatch darkens where the top's signal wiring
-is denser, and the M8 and M9 straps lie over both. The routed slice of run 9 is in
-[runs/fpr_slice_run9_final.png](runs/fpr_slice_run9_final.png), and the global route's congestion maps are in
-[runs/fpr_top_run10_congestion.png](runs/fpr_top_run10_congestion.png) and
+is denser, and the M8 and M9 straps lie over both. The routed slice of run 11 is in
+[runs/fpr_slice_run11_final.png](runs/fpr_slice_run11_final.png), and the global route's congestion maps of runs 10
+and 9 are in [runs/fpr_top_run10_congestion.png](runs/fpr_top_run10_congestion.png) and
 [runs/fpr_slice_run9_congestion.png](runs/fpr_slice_run9_congestion.png).
 
 **The design is not signed off.** The slice's last whole sign-off run is SIGNOFF OPEN on its mutant score alone, and
-the top's is SIGNOFF FAIL on small timing, electrical, clock and IR misses, listed below with their figures.
+the top's is SIGNOFF FAIL on small timing, electrical and clock misses, listed below with their figures.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/runs.rst](runs/runs.rst) and recorded in
-[runs/closure.rst](runs/closure.rst). The RTL is frozen at 3c0c506. Slice run 9 was built by the flow at commit
-7cf584c and top run 10 by the flow at commit 36b19b7, on run 9's slice views. `make signoff` has not yet been run
-from a clean checkout, so these runs are not a release. Figures that rest on the typical-only macro views are
-estimates.
+Figures come from the runs named in [runs/runs.rst](runs/runs.rst) and recorded in [runs/run11.rst](runs/run11.rst).
+The RTL is frozen at 3c0c506. Slice run 11 was built by `make slice-views slice-final` at commit f72a630. Top run 11
+was placed and routed by `make top-final` (placement and tree at b0d5be1, routing at 5a504f9) on slice run 11's
+views; its ECO stage was stopped in its second routing round, so its final database and GDS were written by
+`flow/stages/final.tcl` and `flow/stages/gds.py` from the routed database, outside make, in a clone at 7a6be95.
+`make signoff` has not yet been run from a clean checkout, so these runs are not a release. Figures that rest on the
+typical-only macro views are estimates.
 
 | target (the specification's) | result | from |
 |---|---|---|
-| throughput at least 2.38 G fragments/s | 2.417 Gfps | sign-off bench run `workload` (RTL), runs 9 and 10 |
-| header to PSID at most 10 cycles | 10 cycles on the RTL, on the slice's final netlist, and on the top's final netlist with the slices as RTL; the top with the slice's netlist in place has not been run | sign-off bench run `latency` and its gate-level runs (runs 9 and 10) |
-| clk_core 1.176 ns at SS with OCV, slice | setup +45.0 ps at SS, hold +6.1 ps, both modes, every corner | run 9, whole sign-off run |
-| clk_core 1.176 ns at SS with OCV, top | setup -7.2 ps at SS (4 endpoints); hold -20.4 ps at FF (71 endpoints at input ports, whose registers stand at their pins); not met | run 10, whole sign-off run |
-| flat timing across the levels | setup -7.2 ps; hold -22.0 ps (func FF) and -50.0 ps (shift SS), all at the top's input ports; at the slices' ports +21.2 ps setup and +4.2 ps hold; not met | run 10, `scripts/flat_timing` |
-| table read cycle without an added cycle | met: +408.2 ps at SS into `compare_key_match` (estimate) | run 9, [runs/fpr_slice_run9_read_cycle_path.txt](runs/fpr_slice_run9_read_cycle_path.txt) |
-| slice utilization 51% to 52% (routed) | 51.95% | run 9, `scripts/utilization` |
-| outline goals: slice 13,400 to 14,400 um2, top 74,000 to 81,500 um2 | 14,299.6 um2 and 80,521.6 um2 | runs 9 and 10, sign-off `goals` |
-| channels between slices at most 12 um | 11.916 um | run 10, `scripts/utilization` |
-| SLVT at most 32% of cells | 5.85% over the block, 7.78% slice, 2.15% top | `scripts/slvt_share` on runs 9 and 10 |
-| static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 2.91%, VSS 3.43% with each bump modelled as its 30 um pad, not met (estimates) | runs 9 and 10, sign-off |
+| throughput at least 2.38 G fragments/s | 2.417 Gfps | sign-off bench run `workload` (RTL), run 11 |
+| header to PSID at most 10 cycles | 10 cycles on the RTL, on the slice's final netlist, on the top's final netlist with the slices as RTL, and on the top's final netlist with the slice's final netlist in every slice | sign-off bench run `latency` and its gate-level runs (run 11), `make latency-netlist` (top run 11 with slice run 11) |
+| clk_core 1.176 ns at SS with OCV, slice | setup +45.1 ps at SS, hold +8.8 ps, both modes, every corner | run 11, whole sign-off run |
+| clk_core 1.176 ns at SS with OCV, top | setup -6.8 ps at SS (6 endpoints, from `u_slice2` into `g_egress[0]`); hold -0.4 ps at FF (1 endpoint); not met | run 11, whole sign-off run |
+| flat timing across the levels | setup -6.2 ps (6 endpoints, -4.5 ps at the slices' ports); hold -22.2 ps at SS from input ports (4 endpoints) and -0.7 ps at FF (5 endpoints, at the slices' ports); not met | run 11, `scripts/flat_timing` |
+| table read cycle without an added cycle | met: +407.5 ps at SS into `compare_key_match` (estimate) | run 11, [runs/fpr_slice_run11_read_cycle_path.txt](runs/fpr_slice_run11_read_cycle_path.txt) |
+| slice utilization 51% to 52% (routed) | 52.00% | run 11, `scripts/utilization` |
+| outline goals: slice 13,400 to 14,400 um2, top 74,000 to 81,500 um2 | 14,299.6 um2 and 80,521.6 um2 | run 11, sign-off `goals` |
+| channels between slices at most 12 um | 11.916 um | run 11, `scripts/utilization` |
+| SLVT at most 32% of cells | 5.78% over the block, 7.76% slice, 2.11% top | `scripts/slvt_share` on run 11 |
+| static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 1.38%, VSS 1.94%, with each bump modelled as its 30 um pad and the slice's pins in 10 um pieces (estimates) | run 11, sign-off |
 | standard-cell idle power at most 15% of full load | slice 3.22% (0.239 / 7.420 mW), top with its slices 8.03% (4.376 / 54.470 mW); idle over one sweep window at the minimum rate (65,535 cycles), full load over the 10,000-cycle workload window, at TT with extracted parasitics | runs 9 and 10, `scripts/power_ratio` |
-| clock levels balanced within 15 ps | SS: slices +13.1, +11.5, +18.9, -3.8 ps from the top's register mean (u_slice2 over); FF: within 10.3 ps | run 10, `scripts/clock_levels` |
+| clock levels balanced within 15 ps | slices' register means from the top's at SS -10.9, -9.9, -7.5, -14.1 ps, at FF -18.0, -17.5, -14.7, -19.2 ps (three over); not met | run 11, `scripts/clock_levels` |
 
 Size: the block synthesizes to 133,206 cells (four slices of 22,082 and the top's 44,878) and routes to 159,337
 standard cells without taps and fill (four of 26,132 and the top's 54,809), with 40 macros, against the
@@ -56,26 +58,23 @@ Clock insertion delay at SS: the top's registers 638.1 ps, a slice's registers 3
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the design review table, both Murphi
 models, the RTL and its self-checking testbench (twelve runs), coverage (100% of lines and branches, in CI), RTL
 freeze at 3c0c506, and the outline derived again from the routed area (doc/plan.rst, "Outline after the first full
-pass"). The slice (run 9) passes every check of a whole sign-off run on its routed GDS except the mutant score, with
-its utilization in the window. The top (run 10) routes with no router marker, and DRC and LVS are clean; its scan
-shift through 24 chains, four-state run, SLVT share and channels pass.
+pass"). The slice (run 11, with the ECO stage) passes every check of a whole sign-off run on its routed GDS except the
+mutant score, with its utilization in the window. The top (run 11) routes with no router marker, DRC and LVS are
+clean, its static IR drop is within 2% on both rails, its clock slew is within 60 ps, and its scan shift through 24
+chains, four-state run, SLVT share, channels and the latency with both final netlists pass.
 
 Open, each listed in `signoff/pending` with its figure:
-- Top timing: setup -7.2 ps at 4 endpoints, and hold -15.0 ps at SS and -20.4 ps at FF, mostly at input ports
-  whose registers stand at their pins without a buffer and are clocked later than the port register that sign-off
-  counts the input budget from. Flat timing shows the same paths.
-- Top electrical: 24 pins over the slew limit (0.373 ns against 0.32 ns), and 16 input ports that drive logic
-  without a buffer (`ing0_valid` and the like).
-- Top clocks: port skew 69.1 ps against 58.8 ps (85 of 1,279 port registers), clock slew 60.6 ps against 60 ps at
-  one pin; clock levels: u_slice2 18.9 ps late at SS against 15 ps.
-- Top IR drop: VDD 2.91% and VSS 3.43% against 2%, over the slices' supply pins (estimates).
+- Top timing: setup -6.8 ps at 6 endpoints (from `u_slice2` into `g_egress[0]`), hold -0.4 ps at one endpoint at
+  FF. The ECO stage had repaired both in its own timer (+8.4 ps and +5.1 ps) when its detailed route stopped on a
+  pin without access (DRT-1231) and then made slow progress, so the sign-off ran on the routed database without it.
+- Top electrical: 94 pins over the slew limit at SS, most of them the 73 loads of one net (`net1841`, 0.434 ns
+  against 0.32 ns), and the two reset inputs without a buffer, which the input buffering left out with the clocks.
+- Top clocks: port skew 114 ps against 58.8 ps at SS (35 of 1,273 port registers, the earliest in `u_return_xbar`);
+  clock levels: the slices' registers 14.7 to 19.2 ps early at FF against 15 ps.
+- Flat timing: the same setup paths, and hold at SS from input ports (-22.2 ps) that sign-off's own budgets pass.
 - Slice mutants: 24 of 30 caught against 26, after three attempts at better tests; five survivors change no port in
   any reachable state and the sixth only moves cycles whose order the specification leaves free. The top's
   `levels` check stays open on it.
-- The ECO stage now repairs hold and setup on the routed database's extracted parasitics and routes the changed
-  nets again, in rounds that release the nets where the router finds no pin access (DRT-1231). It ran clean on a
-  copy of the slice's routed database (hold -1.6 to +8.0 ps, 76 minutes on four threads) and at the top only up to
-  its detailed route (runs/eco_trial.rst); runs 9 and 10 were built with the earlier pass-through stage.
 - `make signoff` from a clean checkout has not been run and timed, and no release has been made.
 
 ## Layout of the repository
