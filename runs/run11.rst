@@ -164,7 +164,11 @@ project's own checks ran there. Everything below therefore describes run 11 with
 Sign-off of run 11
 ~~~~~~~~~~~~~~~~~~
 
-``signoff run signoff/fpr_top.toml -j 6`` on the routed database without the ECO:
+``signoff run signoff/fpr_top.toml -j 6`` on the routed database without the ECO took 39 minutes (DRC alone 2,346
+s, beside the project's own checks and the hand-off) and ended SIGNOFF FAIL with 23 checks passed. Two checks failed
+only on their bookkeeping: ``ir`` passed on both rails and asked for run 10's pending row to be removed, and
+``record`` found the wire length 2.2% over run 10's recorded 543,040 um (554,880 um). The rest is open on the
+pending list:
 
 .. list-table::
    :header-rows: 1
@@ -189,7 +193,7 @@ Sign-off of run 11
      - 1.38% / 1.94%, pass
    * - routing, DRC, LVS
      - clean
-     - routing and LVS clean, DRC see below
+     - clean (DRC on 168 of the die's 840 windows)
 
 The slew misses lie mostly on ``net1841``, which a ``BUFx10`` (``place1842``) drives to 73 ``AO222x2`` inputs.
 Repair at global route held it to the 20% margin, and the second global route, which took the repaired nets with all

@@ -116,13 +116,15 @@ Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-vie
 `make congestion-picture` (a level's congestion map from its global route's report),
 `make congestion-map` (the same from the guides in a level's `5_grt.odb`, which needs no overflow),
 `make signoff` (both levels to GDS, a whole sign-off run of each, then `make own-checks`: scan shift at both levels,
-SLVT share, the four-state check, flat timing, clock levels, utilization and the idle-to-full power ratio, each filing
-its miss in `signoff/pending`), and `make model`. `make read-cycle-path` writes the routed slice's worst table read-cycle path. Build outputs go to `build/`. `make
-signoff` from a clean checkout has not been timed end to end; its stages were timed one by one (8 threads for routing,
-4 elsewhere): the slice takes about 45 minutes to its views (run 9: 36 minutes in the route stage), the top about
-1 hour 55 minutes to GDS (run 10: 1 hour 29 minutes in the route stage), the slice's sign-off run 17 minutes at `-j 4`
-and the top's 28 minutes at `-j 8`, most of it DRC, and the own checks about 30 minutes, most of it the power ratio's
-simulation builds.
+SLVT share, the four-state check, flat timing, clock levels, utilization, the idle-to-full power ratio and the latency
+on both final netlists, each filing its miss in `signoff/pending`), `make latency-netlist` and its self-test
+`make latency-netlist-selftest`, and `make model`. `make read-cycle-path` writes the routed slice's worst table
+read-cycle path. Build outputs go to `build/`. `make signoff` from a clean checkout has not been timed end to end.
+Its stages were timed one by one in run 11 (8 threads for routing, 4 elsewhere): the slice takes about 55 minutes to
+its views (27 minutes in the route stage, 17 in the ECO stage), the top about 2 hours to its routed
+database (1 hour 46 minutes in the route stage), and its ECO stage did not finish (stopped after 45 minutes). The
+slice's sign-off run takes about 14 minutes and the top's about 35 minutes at `-j 6`, and the own checks about 30
+minutes, most of it the power ratio's and the latency check's simulation builds.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF at each corner, SDC by mode, the
 floorplan DEF with a pin table, and the power view) are written into `build/handoff` from the routed databases as
