@@ -167,8 +167,9 @@ Sign-off of run 11
 ``signoff run signoff/fpr_top.toml -j 6`` on the routed database without the ECO took 39 minutes (DRC alone 2,346
 s, beside the project's own checks and the hand-off) and ended SIGNOFF FAIL with 23 checks passed. Two checks failed
 only on their bookkeeping: ``ir`` passed on both rails and asked for run 10's pending row to be removed, and
-``record`` found the wire length 2.2% over run 10's recorded 543,040 um (554,880 um). The rest is open on the
-pending list:
+``record`` found the wire length 2.2% over run 10's recorded 543,040 um (554,880 um). A partial run
+(``--only routing,ir --record``) with the IR row removed then passed both checks and recorded the new wire length in
+``runs/signoff.csv``. The rest is open on the pending list:
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +221,8 @@ Own checks of run 11
      - 52.00%, 11.916 um, pass
    * - latency with both final netlists (``make latency-netlist``)
      - 10 cycles from a random start and from all ones, pass
+   * - idle-to-full power ratio (TT, extracted)
+     - slice 3.22% (0.239 / 7.420 mW), top with its slices 8.40% (4.576 / 54.470 mW), pass
    * - flat timing
      - func SS setup -6.2 ps (6 endpoints, -4.5 ps at the slices' ports), hold -22.2 ps from input ports (4
        endpoints); func and shift FF hold -0.7 ps at the slices' ports (5 endpoints); fail

@@ -39,4 +39,4 @@ fpr_top,power_mw,378.59
 fpr_top,setup_slack_ns,-0.007204
 fpr_top,synth_cells,44878
 fpr_top,timed_endpoints,50758
-fpr_top,wire_length_um,543036
+fpr_top,wire_length_um,554879
