@@ -16,7 +16,9 @@ and 9 are in [runs/fpr_top_run10_congestion.png](runs/fpr_top_run10_congestion.p
 [runs/fpr_slice_run9_congestion.png](runs/fpr_slice_run9_congestion.png).
 
 **The design is not signed off.** The slice's last whole sign-off run is SIGNOFF OPEN on its mutant score alone, and
-the top's is SIGNOFF FAIL on small timing, electrical and clock misses, listed below with their figures.
+the top's is SIGNOFF FAIL with small timing, electrical and clock misses open, listed below with their figures. Its two
+failed checks failed on bookkeeping only (run 10's IR row, and the recorded wire length), and a partial run with the
+row removed and the figure recorded passed them.
 
 ## Targets and results
 
