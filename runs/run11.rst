@@ -234,3 +234,13 @@ The slices' clock pins were aimed 10 ps ahead of the top's registers to answer r
 slices' mean moved from +9.9 ps (run 10) to -10.6 ps, and at FF from a range of -10.3 to +1.0 ps to one of -19.2 to
 -14.7 ps, so the aim overshot at FF. The slices read 7 to 15 ps earlier at FF than at SS for the same tree, so the aim
 needs to sit where both corners stay within the bound.
+
+Hand-off of run 11
+~~~~~~~~~~~~~~~~~~
+
+``make handoff HANDOFF_RUN="top run 11 (routed database, no ECO), slice run 11"`` and ``make handoff-check`` ran in the
+same clone. The views took 32 minutes, and the read-back passed::
+
+   insertion SS: clk_core 647.3 ps, clk_reg 127.6 ps
+   insertion FF: clk_core 389.7 ps, clk_reg 76.4 ps
+   HANDOFF CHECK PASS: 24 views read back from build/handoff

@@ -136,5 +136,6 @@ they stand, which the target never rebuilds, and from both levels' sign-off repo
     make handoff-check
 
 On run 7 and run 5 the views took 31 minutes, 21 of them in the bench activity for the power models, and the
-read-back 2 minutes. They have not been written from runs 9 and 10 yet, so doc/integration.rst still quotes runs 7
-and 5 where it gives their figures.
+read-back 2 minutes. From top run 11 (its routed database, in the same clone as its sign-off) and slice run 11 they
+took 32 minutes, and the read-back passed on all 24 views (clk_core insertion 647.3 ps at SS, 389.7 ps at FF).
+doc/integration.rst still quotes runs 7 and 5 where it gives their figures.
