@@ -114,8 +114,9 @@ Top, run 11
 -----------
 
 The top was built by ``make top-final`` on the views of slice run 11 (8 threads for routing, 4 elsewhere): placement
-and the tree at commit b0d5be1, routing at 5a504f9, the ECO stage and the final database at 7a6be95. The slice's views were taken as they stood (``make -o``), because the flow library had changed in the top's
-commits in code that the slice's settings leave unused.
+and the tree at commit b0d5be1, routing at 5a504f9, the ECO stage and the final database at 7a6be95. The slice's
+views were taken as they stood (``make -o``), because the flow library had changed in the top's commits in code that
+the slice's settings leave unused.
 
 .. list-table::
    :header-rows: 1
