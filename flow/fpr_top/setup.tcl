@@ -70,27 +70,30 @@ set clock_max_wire_um 45                ;# run 10's longest leaf gave 60.6 ps of
 set macro_clock_lead_ps 80             ;# rule table clocks ahead of the registers at SS
 set macro_group_um 4                   ;# one leaf buffer for each rule table
 set macro_leaf_buffer BUFx12_ASAP7_75t_L
-set gate_advance_passes 2              ;# late gated groups move up the tree at most twice
+set gate_advance_passes 4              ;# late gated groups move up the tree; run 11 left 13 late after two passes, means up to 746.8 ps against 659.5 ps
 set gate_balance_share 0.5             ;# gated branches are delayed up to the median register's arrival
 set clock_balance_tolerance_ps 15
 set clock_block_tolerance_ps 6
-set clock_block_offset_ps -10           ;# routing moved run 10's slices 11 ps later against the top's registers
+set clock_block_offset_ps -3            ;# run 11's aim of -10 left the slices 7.5 to 14.1 ps early at SS and 14.7 to 19.2 ps at FF
 set port_register_window_ps 25         ;# run 10's earliest port registers were 69 ps before the mean at SS, against 58.8 ps
 set port_register_target_ps 5
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set test_controls {scan_en test_mode}
 set setup_margin_ps 25                   ;# run 7 lost 88 ps from global route to sign-off
-set hold_margin_ps 10
+set hold_margin_ps 15                   ;# run 11's routed top read -0.4 ps at FF on one endpoint at 10
 set input_hold_margin_ps 35             ;# sign-off read input ports' hold 30 ps under the margin at global route in run 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40              ;# the tree skew between gated and free branches costs hold buffers
 set repair_design_options {-slew_margin 20}   ;# routing took run 10's slew 16% over the limit on 24 pins
+set max_fanout 32                       ;# run 11's second global route took a 73-load net to 0.434 ns of slew
+set global_reroute_all 1                ;# see the route stage: the incremental router's overflow at a slice's edge
+set global_route_vt_swap 1              ;# the second global route took 23 ps of setup in run 11
 set global_route_repair_design 1        ;# the reordered chains' wires (1.08 ns slew) and the output registers' wires (70.7 fF) in run 7
 
 # ROUTING AND FILL
 set route_threads 8
-set eco_hold_margin_ps 5
-set eco_input_hold_margin_ps 15        ;# the flow read the routed top's input hold 9 ps better than sign-off
+set eco_hold_margin_ps 0                ;# a change at the top costs a detailed-routing pass over the block
+set eco_input_hold_margin_ps 10        ;# the flow read the routed top's input hold 9 ps better than sign-off
 set eco_setup_margin_ps 0
 set eco_access_rounds 2                 ;# routes after DRT-1231 before every signal wire is routed again
 set routing_adjustment 0.15

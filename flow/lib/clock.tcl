@@ -476,9 +476,9 @@ proc balance_block_clocks {clock insertion_ps tolerance_ps delay_master {offset_
   return $added
 }
 
-# Registers on port paths whose clock arrives more than window_ps before the mean get delay buffers,
-# one chain for the early registers of each leaf net, up to target_ps before the mean. Their window
-# counts from the mean of every register, as the port budgets do.
+# Registers on port paths: every register that an input port reaches and every register that reaches
+# an output port, as sign-off counts them. Run 11 took only the worst path to each output, so
+# registers such as the return crossbar's head_dest, 116 ps early at the tree, went unseen.
 proc port_registers {clock excluded_ports} {
   set inputs {}
   foreach port [all_inputs] {
@@ -486,15 +486,8 @@ proc port_registers {clock excluded_ports} {
       lappend inputs $port
     }
   }
-  set pins {}
-  foreach path_end [find_timing_paths -from $inputs -group_path_count 1000000 -endpoint_path_count 1 \
-      -unique_paths_to_endpoint] {
-    lappend pins [get_property $path_end endpoint]
-  }
-  foreach path_end [find_timing_paths -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1 \
-      -unique_paths_to_endpoint] {
-    lappend pins [get_property $path_end startpoint]
-  }
+  set pins [concat [get_fanout -from $inputs -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]]
   set names {}
   foreach pin $pins {
     if {[get_property $pin is_port]} {
@@ -537,6 +530,9 @@ proc early_port_groups {registers mean window_ps} {
   return $groups
 }
 
+# Registers on port paths whose clock arrives more than window_ps before the mean get delay buffers,
+# one chain for the early registers of each leaf net, up to target_ps before the mean. Their window
+# counts from the mean of every register, as the port budgets do.
 proc balance_port_registers {clock excluded_ports window_ps target_ps delay_master} {
   set block [ord::get_db_block]
   set registers [port_registers $clock $excluded_ports]

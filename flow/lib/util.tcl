@@ -43,6 +43,11 @@ proc read_constraints {} {
   foreach sdc $::env(SDC_FILES) {
     read_sdc $sdc
   }
+  # A level may bound fanout for the repair. This is the flow's own design rule; the SDC that
+  # sign-off reads has none.
+  if {[info exists ::max_fanout]} {
+    set_max_fanout $::max_fanout [current_design]
+  }
 }
 
 proc apply_routing_settings {} {

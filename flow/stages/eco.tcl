@@ -89,6 +89,22 @@ foreach net [$block getNets] {
     lappend rerouted $net
   }
 }
+# A repair that changed nothing leaves the routed database as it is, with no detailed routing: at the
+# top a routing pass over the block takes about 19 minutes.
+if {$changed == 0 && [llength $rerouted] == 0} {
+  puts "eco: no cell changed, the routed database is passed on"
+  write_stage 5_eco
+  extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
+  write_spef $out_dir/5_eco.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/5_eco.spef
+  }
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  report_stage 5_eco
+  puts "eco: [expr {[clock seconds] - $stage_start}] s"
+  exit
+}
 foreach net $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -35,16 +35,29 @@ repair_hold_paths $hold_margin_ps
 detailed_placement
 check_placement -verbose
 global_connect
-# The repaired nets are routed again from scratch. The incremental router left trial run 11 with
-# overflow in eight GCells that straddle a slice's edge, where it could not rip up older routes.
-set congestion_report $out_dir/reports/5_route_congestion_repair.rpt
-file delete -force $congestion_report
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
-if {[file exists $congestion_report] && [regexp -all {<item>|violation type} [exec cat $congestion_report]] > 0} {
-  write_stage 5_grt_overflow
-  error "global route after repair: congestion left, see $congestion_report"
+# A level may route every net globally again after the repair. The incremental router left trial top
+# run 11 with overflow in eight GCells that straddle a slice's edge, where it could not rip up older
+# routes (GRT-0116). The slice keeps the incremental route that its run 11 was built with.
+if {[info exists global_reroute_all] && $global_reroute_all} {
+  set congestion_report $out_dir/reports/5_route_congestion_repair.rpt
+  file delete -force $congestion_report
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $congestion_report
+  if {[file exists $congestion_report] && [regexp -all {<item>|violation type} [exec cat $congestion_report]] > 0} {
+    write_stage 5_grt_overflow
+    error "global route after repair: congestion left, see $congestion_report"
+  }
+} else {
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $out_dir/reports/5_route_congestion_repair.rpt
 }
 estimate_parasitics -global_routing
+# A level may repair setup once more on the final global routes by Vt swaps alone, which keep every
+# cell's footprint and pins, so no route changes. Top run 11 read +27.7 ps after the repair, +4.9 ps
+# after the second global route and -6.8 ps at sign-off.
+if {[info exists global_route_vt_swap] && $global_route_vt_swap} {
+  repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap
+  estimate_parasitics -global_routing
+}
 report_stage 5_grt
 write_stage 5_grt
 
