@@ -1,23 +1,27 @@
 Integration notes
 =================
 
-``fpr_top`` is delivered as one hard block, 272.106 x 275.40 um, with four copies of the hardened slice and the
-four rule-table macros inside it. Headers enter on the west edge and leave on the east edge. The register port, the
-test pins, the clocks and the resets enter on the south edge, in the channel between the two south slices. Every
-port, field and register is specified in :doc:`interface`. These notes cover what chip integration must connect and
-provide, and what the hand-off views contain.
+``fpr_top`` is delivered as one hard block, 272.106 x 295.92 um in top run 11, with four copies of the hardened slice
+and the four rule-table macros inside it. Headers enter on the west edge and leave on the east edge. The register
+port, the test pins, the clocks and the resets enter on the south edge, in the channel between the two south slices.
+Every port, field and register is specified in :doc:`interface`. These notes cover what chip integration must connect
+and provide, and what the hand-off views contain.
 
-The design is not signed off. The views described here are written from the routed top of run 7 and the routed
-slice of run 5 (``runs/runs.rst``), and every figure below that comes from those runs will be replaced by the
-release run's. Figures that rest on the macros' typical-only views are estimates, and are marked so.
+The design is not signed off. The views described here were written by ``make handoff`` from top run 11 and slice
+run 11 (``runs/run11.rst``), and ``make handoff-check`` read all 24 of them back. Top run 11's ECO stage stopped in its
+second detailed-routing round, so its final database, and every top figure below, comes from its routed database
+without the ECO's changes. The slice's figures come from its final database after its own ECO stage. Run 12 is in
+progress, and its figures will replace these. Figures that rest on the macros' typical-only views are estimates, and
+are marked so.
 
 Ports
 -----
 
-The pin positions of run 7 are in ``fpr_top.pins.csv`` and the floorplan DEF. Budgets are the time left outside the
-block and count from the mean clock arrival at the block's port registers. The block is timed with a BUFx2 driving
-each input and 5 fF on each output, and minimum delays are 0 ps. It meets hold for inputs that change at the clock
-edge, and its outputs change no earlier than that edge.
+The pin positions of top run 11 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
+the pin centres. Budgets are the time left outside the block and count from the mean clock arrival at the block's
+port registers. The block is timed with a BUFx2 driving each input and 5 fF on each output, and minimum delays are
+0 ps. In the sign-off of top run 11 the inputs meet hold when they change at the clock edge, and the outputs change
+no earlier than that edge (output hold +33.1 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -31,19 +35,19 @@ edge, and its outputs change no earlier than that edge.
    * - ingress, pipe P = 0 to 3
      - ``ingP_valid``, ``ingP_hdr[191:0]`` in, ``ingP_ready`` out
      - 776
-     - west, y 107.5 to 167.9 um, M4 and M6
+     - west, y 114.0 to 182.0 um, M4 and M6
      - ``clk_core``
      - inputs arrive at most 530 ps after the clock, ``ingP_ready`` leaves 470 ps
    * - egress, pipe P
      - ``egrP_valid``, ``egrP_hdr[191:0]`` out, ``egrP_ready`` in
      - 776
-     - east, y 107.5 to 167.9 um, M4 and M6
+     - east, y 114.0 to 181.9 um, M4 and M6
      - ``clk_core``
      - outputs leave 470 ps, ``egrP_ready`` arrives at most 530 ps after the clock
    * - register port
      - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]`` in, ``reg_ack``, ``reg_rdata[31:0]`` out
      - 83
-     - south, x 130.6 to 140.9 um, M5 and M3
+     - south, x 130.6 to 141.0 um, M5 and M3
      - ``clk_reg``
      - 5 ns each way
    * - clocks and resets
@@ -55,7 +59,7 @@ edge, and its outputs change no earlier than that edge.
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in[23:0]`` in, ``scan_out[23:0]`` out
      - 50
-     - south, x 130.8 to 141.4 um, M3 and M5
+     - south, x 130.7 to 141.4 um, M3 and M5
      - ``clk_core``, bit 23 ``clk_reg``
      - in functional mode ``scan_in`` 530 ps and ``scan_out`` 470 ps, bit 23 5 ns each way
 
@@ -90,9 +94,9 @@ run whenever either reset is asserted.
 The block's clock tree is built and balanced inside it. The chip delivers each clock to its pin and must place the
 logic that faces the block's ports in step with the block's port registers, which are clocked at the mean
 insertion delay below. The top's figures are the mean, earliest and latest arrival at its own registers from the clock
-pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, run 7). The slice's
-figure is the mean arrival at its registers from its own clock pin, written with its views (run 5, views rewritten
-with wire parasitics), and comes on top of the top's tree up to the slice's pin.
+pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 11). The
+slice's figure is the mean arrival at its registers from its own clock pin, written with its views from its final
+database and extracted parasitics (slice run 11), and comes on top of the top's tree up to the slice's pin.
 
 .. list-table::
    :header-rows: 1
@@ -102,22 +106,23 @@ with wire parasitics), and comes on top of the top's tree up to the slice's pin.
      - TT
      - FF
    * - ``clk_core``, top registers (mean, earliest to latest)
-     - 558.5 ps (503.9 to 633.1)
-     - 420.1 ps (379.1 to 474.0)
-     - 341.2 ps (307.9 to 383.6)
+     - 647.3 ps (519.8 to 714.7)
+     - 482.4 ps (390.0 to 534.8)
+     - 389.7 ps (316.5 to 434.6)
    * - ``clk_reg``, top registers (mean, earliest to latest)
-     - 125.9 ps (116.0 to 130.2)
-     - 93.4 ps (86.8 to 96.8)
-     - 75.0 ps (70.4 to 78.0)
+     - 127.6 ps (116.8 to 133.1)
+     - 94.9 ps (87.5 to 99.3)
+     - 76.4 ps (71.0 to 80.2)
    * - ``clk_core``, slice registers from the slice's pin (mean)
-     - 337.0 ps
-     - 251.2 ps
-     - 202.3 ps
+     - 327.6 ps
+     - 243.9 ps
+     - 196.2 ps
 
-Run 7's tree balanced the slices' clock pins against an insertion delay that was too short, so at SS the slices'
-registers are clocked 723 to 744 ps after the top's ``clk_core`` pin against 604 ps for the top's own registers
-(``scripts/clock_levels`` on run 7, with a BUFx2 driving the pin). The Liberty views carry the top's side of that
-offset in their arcs. Flat timing across the levels misses as listed under `Open items`_.
+Top run 11's tree aims the slices' clock pins 10 ps ahead of the top's register mean. With a BUFx2 driving the
+``clk_core`` pin, ``scripts/clock_levels`` on run 11 reads the top's registers at 661.1 ps at SS and 396.5 ps at FF,
+and the slices' registers 7.5 to 14.1 ps earlier at SS and 14.7 to 19.2 ps earlier at FF. Three slices are over the
+15 ps bound at FF. The Liberty views carry the top's side of that offset in their arcs. Flat timing across the levels
+misses as listed under `Open items`_.
 
 Resets
 ------
@@ -167,7 +172,8 @@ Scan
 ----
 
 The block has 24 full-scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chain lengths and polarities are
-those that ``scripts/scan_shift`` traced and shifted through on run 7, every chain returning after its length.
+those that ``scripts/scan_shift`` traced and shifted through on top run 11 with slice run 11, every chain returning
+after its length.
 
 .. list-table::
    :header-rows: 1
@@ -208,23 +214,27 @@ analysis. In functional mode ``scan_en`` and ``test_mode`` must be 0.
 Power
 -----
 
-The supplies are VDD and VSS. Their pins are the block's M9 straps, 13 for each net, 1.6 um wide and running from
-y = 2.15 to 273.25 um. The first VDD strap is centred at x = 7.76 um and the first VSS strap at x = 4.16 um, and
-each net repeats every 21.6 um. M8 carries the block's own straps across the slices' M7 supply pins, under the M9
-pins.
+The supplies are VDD and VSS. Their pins are the block's M9 straps, 37 for each net, 2.0 um wide and running from
+y = 2.151 to 293.769 um in top run 11. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
+x = 4.16 um, and each net repeats every 7.2 um. M8 carries the block's own straps, at the same width and pitch,
+across the slices' M7 supply pins and under the M9 pins.
 
-The block's IR budget assumes the chip's flip-chip bumps, one for each rail on a 100 um grid with VDD and VSS offset by
-50 um, centred on the die. Each bump lands on a 30 um square pad, which feeds every M9 strap of its own net under it
-along the pad's height. ``scripts/bump_sources`` writes these feed points (a point every 1.6 um along each strap) into
-``signoff/fpr_top.toml`` from the floorplan's M9 straps. They must be worked out again when the die or the M9 pitch
-changes, or when the chip's bump grid lands elsewhere on the block. The top's M8 and M9 straps are 2.0 um wide at a
-7.2 um pitch for each rail pair.
+The block's IR figures assume the chip's flip-chip bumps, one for each rail on a 100 um grid with VSS 50 um right of
+and above VDD, centred on the die. On the die of top run 11 the VDD bumps are centred at x = 11.05, 111.05 and
+211.05 um and y = 22.96, 122.96 and 222.96 um, and the VSS bumps at x = 61.05, 161.05 and 261.05 um and y = 72.96,
+172.96 and 272.96 um. Each bump lands on a 30 um square pad, which feeds every M9 strap of its own net under it along
+the pad's height. ``scripts/bump_sources`` writes these feed points (a point every 1.6 um along each strap, 594 for
+VDD and 702 for VSS) into ``signoff/fpr_top.toml`` from the floorplan's M9 straps, and ``fpr_top.bumps.csv`` lists
+them. They must be worked out again when the die or the M9 pitch changes, or when the chip's bump grid lands
+elsewhere on the block.
 
 Static IR drop is within 3% per rail in total. Because the drops of the two levels add, the slice gets 1% (from its
 M7 pins to its cells) and the top 2% (from the bumps to the slices' pins and its own cells). The drop in the package
-and the bumps comes on top. The figures below are from sign-off's power and IR checks, run again for the hand-off on
-the run 7 top and the run 5 slice (run 7's own sign-off run read 6.72% and 10.12% at the top). They rest on the
-macros' typical-only views and are estimates.
+and the bumps comes on top. The figures below are from sign-off's IR check in the whole sign-off run of each level
+(top run 11 at its routed database, slice run 11), which the power view copies. The slice's abstract draws each
+supply pin in pieces of about 10 um, so the top's solver spreads a slice's current over its height. The figures rest
+on the macros' typical-only views and are estimates. Their sum is 2.31% for VDD and 2.76% for VSS against 3%, which
+is an upper bound, because the two levels' worst points lie apart.
 
 .. list-table::
    :header-rows: 1
@@ -234,20 +244,20 @@ macros' typical-only views and are estimates.
      - VDD
      - VSS
      - worst at
-   * - slice (run 5)
+   * - slice (run 11)
      - 1%
+     - 0.93%
      - 0.82%
-     - 0.82%
-     - the macros' clock leaf buffers
-   * - top (run 7)
+     - clock leaf buffers at (66.53, 34.29) um (VDD) and (16.96, 34.02) um (VSS), in the slice's coordinates
+   * - top (run 11)
      - 2%
-     - 6.72%, not met
-     - 10.13%, not met
-     - the rule table of pipe 2 (VDD) and a clock buffer at (32.1, 144.2) um (VSS)
+     - 1.38%
+     - 1.94%
+     - ``macro_clock_leaf_0`` at (32.13, 168.75) um (VDD) and ``place3691`` at (106.38, 115.02) um (VSS)
 
-The block's power below is taken at TT on the bench's activity by ``scripts/power_ratio``, run again for the
-hand-off on the final netlists of run 7 and run 5 with their extracted parasitics. The macros' figures rest on their
-typical-only views and are estimates. Shift-mode power has not been measured.
+The block's power below is taken at TT on the bench's activity by ``scripts/power_ratio``, which ``make handoff``
+ran on the final netlists of top run 11 and slice run 11 with their extracted parasitics. The macros' figures rest on
+their typical-only views and are estimates. Shift-mode power has not been measured.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +266,7 @@ typical-only views and are estimates. Shift-mode power has not been measured.
      - standard cells
      - macros (estimate)
    * - functional, full load (bench workload, 10,000 cycles)
-     - 55.47 mW
+     - 54.47 mW
      - 165.53 mW
    * - functional, idle (no fragments, sweep at its minimum rate, 65,535 cycles)
      - 4.58 mW
@@ -265,10 +275,10 @@ typical-only views and are estimates. Shift-mode power has not been measured.
      - not measured
      - not measured
 
-The idle-to-full ratio of the standard cells is 8.25% against the specification's 15%. Sign-off's own power check
-reads 47.44 mW for the top level, in which the slices count as their Liberty views without power, and
-82.98 mW (75.70 mW of it macros) for one slice on the same workload. For IR the plan takes the specification's
-figure for each macro instead (37 mW a slice and 12 mW for the rule tables, 160 mW in all).
+The idle-to-full ratio of the standard cells is 8.40% against the specification's 15%, and the slice's own ratio is
+3.22% (0.239 against 7.420 mW, run 11). Sign-off's own power check reads 378.96 mW for the block at TT on the same
+workload, in which each slice counts with the 83.00 mW of its own sign-off run (75.70 mW of it macros). Both checks
+take the macros' power from their typical-only views, so these figures are estimates too.
 
 Physical integration
 --------------------
@@ -293,7 +303,8 @@ reaches its signal pins at the edges on M3 to M6.
 
 Inside the block, the rows start 2.16 um inside the die edge on every side and are cut 1.0 um around every slice and
 rule table, so no standard cell stands closer. The block asks for no keep-out outside its outline, and none was
-analysed. The slices stand in a 2x2 around a 60.48 um spine, the west and east pairs 11.916 um apart (run 7).
+analysed. The slices (127.926 x 111.78 um, slice run 11) stand in a 2x2 around a 68.04 um spine, the west and east
+pairs 11.916 um apart (top run 11).
 
 .. list-table::
    :header-rows: 1
@@ -312,15 +323,15 @@ analysed. The slices stand in a 2x2 around a 60.48 um spine, the west and east p
      - MY
    * - ``u_slice2``
      - ``fpr_slice``
-     - (2.160, 167.940)
+     - (2.160, 181.980)
      - MX
    * - ``u_slice3``
      - ``fpr_slice``
-     - (142.002, 167.940)
+     - (142.002, 181.980)
      - R180
    * - rule tables of pipes 0 to 3
      - ``fakeram7_256x32``
-     - x 22.194, 38.556, 54.918, 71.280; y 116.688
+     - x 22.194, 38.556, 54.918 and 71.280, y 126.960
      - MY, R0, MY, R0
 
 Hand-off views
@@ -330,6 +341,9 @@ Hand-off views
 ``build/``, and never rebuilds those. It also needs the sign-off reports of both levels (at least
 ``signoff run signoff/LEVEL.toml --only power,ir``), whose figures the power view takes. ``make handoff-check`` reads
 every view back with the tools that an integrator would use and fails on any view that is missing or unreadable.
+Beyond reading them, it compares the pins of the abstract, the Liberty views and the pin table, and the slice and
+macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 11 and
+slice run 11 the views took 1,962 s, 1,336 s of it the bench activity for the power figures.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +353,7 @@ every view back with the tools that an integrator would use and fails on any vie
      - written by
    * - layout with the slices merged
      - ``fpr_top.gds``
-     - the final stage's GDS; the kit's fake macros have no layout, so their cells are empty
+     - the final stage's GDS, in which the macros' cells are empty because the kit's fake macros have no layout
    * - abstract
      - ``fpr_top.lef``
      - ``write_abstract_lef``, with M1 to M7 blocked over the outline, M8 by its straps and the supply pins on M9
@@ -349,7 +363,7 @@ every view back with the tools that an integrator would use and fails on any vie
    * - timing and power models
      - ``fpr_top_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - ``write_timing_model``, one corner a session, from the functional SDC without input drivers, with the slices
-       as their views; leakage and full-load power from a flat analysis with every slice annotated
+       as their views, with leakage and full-load power from a flat analysis with every slice annotated
    * - clock insertion
      - ``fpr_top_CORNER.insertion.csv``
      - the Liberty session of each corner
@@ -358,14 +372,14 @@ every view back with the tools that an integrator would use and fails on any vie
      - the final stage, without fill and decap
    * - parasitics
      - ``fpr_top_CORNER.spef``, ``fpr_slice_CORNER.spef``
-     - the final stage's extraction; the kit's rules hold one RC corner, so the three files are the same extraction
+     - the final stage's extraction, the same in all three files because the kit's rules hold one RC corner
    * - constraints
      - ``fpr_top.func.sdc``, ``fpr_top.shift.sdc``
-     - ``write_sdc`` after reading each mode's constraints on the routed top; the port budgets name the register
+     - ``write_sdc`` after reading each mode's constraints on the routed top. The port budgets name the register
        that sign-off takes as the mean clock arrival, and ``constraints/`` gives the reason for every exception
    * - floorplan and pins
      - ``fpr_top.floorplan.def``, ``fpr_top.pins.csv``
-     - the routed top without its standard cells and signal wiring; one CSV row for each pin shape
+     - the routed top without its standard cells and signal wiring, and one CSV row for each pin shape
    * - power view
      - ``fpr_top.power.csv``, ``fpr_top.bumps.csv``
      - sign-off's power and IR reports, ``scripts/power_ratio`` and the bump points of ``signoff/fpr_top.toml``,
@@ -377,8 +391,8 @@ every view back with the tools that an integrator would use and fails on any vie
 The Liberty views carry the block's internal and switching power at the bench workload's full load as internal energy
 on ``clk_core``, half on each edge, so a reader gets it back at the clock's frequency. They also give the block's
 leakage and its supply pins (``pg_pin`` VDD and VSS at the corner's voltage). The figures come from a flat analysis
-of each corner with every slice annotated, on run 7 and run 5, and include the macros' figures from their
-typical-only views, so they are estimates.
+of each corner with every slice annotated, on top run 11 and slice run 11, and include the macros' figures from
+their typical-only views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -388,23 +402,23 @@ typical-only views, so they are estimates.
      - internal and switching power at 850 MHz
      - leakage
    * - SS
-     - 241.2 pJ
-     - 205.1 mW
-     - 7.77 mW
+     - 240.9 pJ
+     - 204.8 mW
+     - 7.80 mW
    * - TT
-     - 253.1 pJ
-     - 215.2 mW
+     - 252.7 pJ
+     - 214.9 mW
      - 5.46 mW
    * - FF
-     - 273.6 pJ
-     - 232.6 mW
+     - 273.1 pJ
+     - 232.2 mW
      - 5.33 mW
 
 Open items
 ----------
 
-The design's misses are listed in ``signoff/pending``, with their causes in ``runs/top_final.rst``, and the release
-run will replace these figures. The last two rows are gaps in the hand-off views themselves.
+The design's misses are listed in ``signoff/pending``, with their causes in ``runs/run11.rst``. Run 12 is in
+progress, and its figures will replace these. The last two rows are gaps in the release and in the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -412,35 +426,47 @@ run will replace these figures. The last two rows are gaps in the hand-off views
    * - item
      - figure
      - from
-   * - top setup at SS against the slice's views
-     - -77.9 ps, 349 endpoints; hold -4.9 ps at SS, -2.0 ps at FF
-     - run 7, sign-off
+   * - top setup at SS
+     - -6.8 ps at 6 of 24,702 endpoints (``u_slice2`` ``res_valid`` into ``g_egress[0]``)
+     - top run 11, sign-off
+   * - top hold at FF
+     - -0.4 ps at one endpoint (``g_ingress[2]`` ``stage0_hdr[121]`` to ``stage1_port[11]``), in both modes
+     - top run 11, sign-off
+   * - slew
+     - 94 pins over 0.32 ns at SS (80 at TT, 90 at FF), worst 0.434 ns, most of them the 73 loads of ``net1841``
+     - top run 11, sign-off
+   * - input buffers
+     - ``rst_core_n`` and ``rst_reg_n`` meet logic with no buffer between
+     - top run 11, sign-off
+   * - port skew on ``clk_core``
+     - 114.0 ps against 58.8 ps at SS (35 of 1,273 port registers), 82.7 ps at TT (7) and 66.1 ps at FF (5)
+     - top run 11, sign-off
+   * - clock levels
+     - slices' registers 14.7 to 19.2 ps before the top's at FF against 15 ps, three slices over (7.5 to 14.1 ps at
+       SS)
+     - run 11, ``scripts/clock_levels``
    * - flat timing across the levels
-     - setup -207.4 ps at SS, hold -64.9 ps at SS and -34.7 ps at FF, at the slices' ports
-     - run 7, ``scripts/flat_timing``
-   * - routing, DRC and LVS in the spine's south-west corner
-     - 350 router markers, 51 DRC markers, 38 shorts
-     - run 7, sign-off
-   * - static IR drop at the top
-     - 6.72% (VDD) and 10.13% (VSS) against 2% (estimates)
-     - run 7, sign-off power and IR checks run again for the hand-off
-   * - slew and capacitance
-     - 421 pins over the slew limit at SS (scan inputs, worst 1.077 ns), 17 output registers over the
-       capacitance limit (worst 70.7 fF against 46.1 fF)
-     - run 7, sign-off
-   * - clocks
-     - port skew 64.9 ps against 58.8 ps, clock slew 164.3 ps against 60 ps at 16 pins
-     - run 7, sign-off
-   * - slice utilization
-     - 55.1% against 52%
-     - run 5
+     - setup -6.2 ps at SS (6 endpoints, -4.5 ps at the slices' ports), hold -22.2 ps at SS from input ports
+       (4 endpoints, which the top's sign-off passes) and -0.7 ps at FF at the slices' ports (5 endpoints, both modes)
+     - run 11, ``scripts/flat_timing``
    * - slice mutants
-     - 24 of 30 caught against 26
-     - run 5, sign-off
+     - 24 of 30 caught against 26, which also holds the top's ``levels`` check open
+     - slice run 11, sign-off
+   * - release run
+     - ``make signoff`` from a clean checkout has not been run
+     -
    * - scan shift power
      - not measured
      -
 
-The timing views of the slice that run 7 was timed against lacked wire parasitics, which makes run 7's hierarchical
-slack optimistic. The hand-off's Liberty views are written against the slice's corrected views of run 5, on run 7's
-unchanged top.
+The top's ECO stage had repaired the setup and hold misses in its own timer (+8.4 ps and +5.1 ps) when its detailed
+route stopped on a pin without access, so the views carry neither repair. Top run 11 was built and timed against the
+views of slice run 11, which were written from the slice's final database with its extracted parasitics.
+
+These physical checks pass on run 11:
+
+- the top routes with no router marker, and DRC and LVS are clean at both levels (the DRC deck ran on the windows
+  that sign-off drew, 168 of the top's 840 and 36 of the slice's 156)
+- static IR drop is within its share at both levels (estimates)
+- no pin is over its capacitance limit, and clock slew is 43.4 ps at TT against 60 ps
+- the slice's utilization is 52.00% against its window of 51% to 52%
