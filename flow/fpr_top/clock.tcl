@@ -18,10 +18,19 @@ estimate_parasitics -placement
 # registers' arrival by delay buffers, the slices counting their registers' insertion delay
 balance_gated_groups $clock_port $gate_balance_share $clock_balance_tolerance_ps $clock_delay_buffer \
   $gate_advance_passes
-set slice_insertion [block_insertion_ps build/$slice_master/views/${slice_master}_SS.insertion]
-balance_block_clocks $clock_port $slice_insertion $clock_block_tolerance_ps $clock_delay_buffer $clock_block_offset_ps
 lassign [attach_macro_clocks $macro_clocks $macro_clock_lead_ps $macro_group_um $clock_root_buffer \
   $macro_leaf_buffer] target measured
 puts [format "macro clock: %.1f ps against %.1f ps" $measured $target]
+
+# SLICE CLOCKS
+# The slices come last, timed as after the tree with the constraints read again, and aimed against the mean of
+# clk_core's registers alone. Run 12's first tree aimed them before the macro clocks and against a mean that held
+# the register port's registers, 9 ps under the mean that the tree stage ended with.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set slice_insertion [block_insertion_ps build/$slice_master/views/${slice_master}_SS.insertion]
+set slice_offset [expr {$clock_block_offset_ps + [clock_mean_arrival_ps $clock_port] - [mean_register_arrival_ps]}]
+balance_block_clocks $clock_port $slice_insertion $clock_block_tolerance_ps $clock_delay_buffer $slice_offset
 
 report_clock_latency -clock $clock_port > $out_dir/reports/4_cts_latency.txt
