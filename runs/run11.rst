@@ -233,7 +233,7 @@ Own checks of run 11
 
 The slices' clock pins were aimed 10 ps ahead of the top's registers to answer run 10's drift at SS. At SS the
 slices' mean moved from +9.9 ps (run 10) to -10.6 ps, and at FF from a range of -10.3 to +1.0 ps to one of -19.2 to
--14.7 ps, so the aim overshot at FF. The slices read 7 to 15 ps earlier at FF than at SS for the same tree, so the aim
+-14.7 ps, so the aim overshot at FF. The slices read 5 to 8 ps earlier at FF than at SS for the same tree (7.1, 7.6, 7.2 and 5.1 ps), so the aim
 needs to sit where both corners stay within the bound.
 
 Hand-off of run 11
