@@ -70,6 +70,7 @@ foreach macro $::env(POWER_MACROS) {
   lappend macro_cells {*}[get_cells -quiet -hierarchical -filter "ref_name == $macro"]
 }
 puts "macro_instances [llength $macro_cells]"
-report_power -format json > $out_dir/design.json
-report_power -instances $macro_cells -format json > $out_dir/macros.json
+# The JSON report rounds to three digits by default, which puts 1 mW steps on a 220 mW total
+report_power -digits 6 -format json > $out_dir/design.json
+report_power -instances $macro_cells -digits 6 -format json > $out_dir/macros.json
 report_power
