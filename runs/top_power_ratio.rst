@@ -48,3 +48,50 @@ figures rest on their typical-only views and are estimates; they are not part of
 
 A trial on an earlier placed top, before its clock tree and with estimated parasitics, read 15.29%. The margin
 depends on the tree, so the ratio is measured again on every routed top.
+
+Rounded reports on runs 10 and 11
+---------------------------------
+
+Top runs 10 and 11 both printed 54.470 mW of standard cells at full load, although their trees, buffers and hold
+cells differ. The script took the standard cells as the design total less the macros' own figures, both read from
+``report_power -format json``, which gives three significant digits unless told otherwise. The top's total
+(219.9 and 220.3 mW) printed as ``2.20e-01`` in both runs, and the 40 macro figures added up to 165.530 mW, so
+the difference was 54.470 mW on both. The total moves in 1 mW steps at full load and in 0.1 mW steps at idle,
+which is why the idle figure did change. The run 7 figures above carry the same rounding.
+
+The inputs were otherwise right. Each run read its own routed netlist and SPEF (run 10 with slice run 9, run 11
+with slice run 11), the simulation build was reused only with identical netlists, and the SAIF annotated every
+pin (591,771 on run 10, 595,963 on run 11). The script now asks for six digits and refuses a report with fewer,
+and its self-test feeds it a reference report cut to three digits. Figures below are from the same SAIF files,
+analysed again with the fixed script (run 11 end to end, run 10 by its timing step alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - top run
+     - idle, printed
+     - idle, six digits
+     - full load, printed
+     - full load, six digits
+     - ratio, printed
+     - ratio, six digits
+   * - 10 (slice run 9)
+     - 4.376 mW
+     - 4.353 mW
+     - 54.470 mW
+     - 54.468 mW
+     - 8.03%
+     - 7.99%
+   * - 11 (slice run 11)
+     - 4.576 mW
+     - 4.551 mW
+     - 54.470 mW
+     - 54.845 mW
+     - 8.40%
+     - 8.30%
+
+Run 11 draws 0.38 mW more at full load, mostly in combinational cells (+0.29 mW) and the clock network
+(+0.12 mW). The macros read 165.480 mW on both runs, because their activity and views do not depend on the top's
+layout. On slice run 11 the slice alone reads 0.241 / 7.411 mW (3.25%) against the 0.239 / 7.420 mW (3.22%)
+printed before. Both ratios stay well inside 15%. The design total in the six-digit report is 0.015 mW below the
+sum of its groups on both runs, which we have not traced.

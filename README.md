@@ -43,7 +43,7 @@ typical-only macro views are estimates.
 | channels between slices at most 12 um | 11.916 um | run 11, `scripts/utilization` |
 | SLVT at most 32% of cells | 5.78% over the block, 7.76% slice, 2.11% top | `scripts/slvt_share` on run 11 |
 | static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 1.38%, VSS 1.94%, with each bump modelled as its 30 um pad and the slice's pins in 10 um pieces (estimates) | run 11, sign-off |
-| standard-cell idle power at most 15% of full load | slice 3.22% (0.239 / 7.420 mW), top with its slices 8.40% (4.576 / 54.470 mW); idle over one sweep window at the minimum rate (65,535 cycles), full load over the 10,000-cycle workload window, at TT with extracted parasitics | run 11 (top at its routed database), `scripts/power_ratio` |
+| standard-cell idle power at most 15% of full load | slice 3.25% (0.241 / 7.411 mW), top with its slices 8.30% (4.551 / 54.845 mW); idle over one sweep window at the minimum rate (65,535 cycles), full load over the 10,000-cycle workload window, at TT with extracted parasitics | run 11 (top at its routed database), analysed again with six-digit power reports, `scripts/power_ratio` |
 | clock levels balanced within 15 ps | slices' register means from the top's at SS -10.9, -9.9, -7.5, -14.1 ps, at FF -18.0, -17.5, -14.7, -19.2 ps (three over); not met | run 11, `scripts/clock_levels` |
 
 Size: the block synthesizes to 133,206 cells (four slices of 22,082 and the top's 44,878) and routes to 159,337
