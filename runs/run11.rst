@@ -223,7 +223,8 @@ Own checks of run 11
    * - latency with both final netlists (``make latency-netlist``)
      - 10 cycles from a random start and from all ones, pass
    * - idle-to-full power ratio (TT, extracted)
-     - slice 3.22% (0.239 / 7.420 mW), top with its slices 8.40% (4.576 / 54.470 mW), pass
+     - slice 3.22% (0.239 / 7.420 mW), top with its slices 8.40% (4.576 / 54.470 mW), pass. These rest on
+       three-digit power reports; six digits give 3.25% and 8.30% (``runs/top_power_ratio.rst``)
    * - flat timing
      - func SS setup -6.2 ps (6 endpoints, -4.5 ps at the slices' ports), hold -22.2 ps from input ports (4
        endpoints); func and shift FF hold -0.7 ps at the slices' ports (5 endpoints); fail
