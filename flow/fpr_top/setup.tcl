@@ -95,6 +95,7 @@ set route_threads 8
 set eco_hold_margin_ps 0                ;# a change at the top costs a detailed-routing pass over the block
 set eco_input_hold_margin_ps 10        ;# the flow read the routed top's input hold 9 ps better than sign-off
 set eco_setup_margin_ps 0
+set eco_keep_swap_routes 1                ;# a Vt swap keeps the footprint and pins, so its nets keep their routes
 set eco_access_rounds 2                 ;# routes after DRT-1231 before every signal wire is routed again
 set routing_adjustment 0.15
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L

@@ -20,12 +20,47 @@ foreach corner {SS FF} {
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
+# A level may keep the routes of a cell whose new master has the old one's size, pins and metal and via
+# obstructions, as a Vt swap has (only the implant layers differ). Top run 12's ECO changed six cells by Vt
+# swaps alone, and the detailed route of their 13 nets went over the whole block again (315 violations at
+# 20% of the first pass).
+set footprints {}
+proc master_key {master} {
+  global footprints
+  if {![info exists ::eco_keep_swap_routes] || !$::eco_keep_swap_routes} {
+    return [$master getName]
+  }
+  set name [$master getName]
+  if {![dict exists $footprints $name]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} {
+        continue
+      }
+      lappend shapes [list obstruction [expr {$layer eq "NULL" ? "via" : [$layer getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set footprints $name [lsort $shapes]
+  }
+  return [dict get $footprints $name]
+}
+
 # Each net's pins, with the master, place and orientation of every cell on it
 proc net_connections {net} {
   set connections {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend connections [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+    lappend connections [list [$inst getName] [[$iterm getMTerm] getName] [master_key [$inst getMaster]] \
       [$inst getLocation] [$inst getOrient]]
   }
   foreach bterm [$net getBTerms] {
@@ -37,6 +72,10 @@ proc net_connections {net} {
 set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set keys {}
+foreach inst [$block getInsts] {
+  dict set keys [$inst getName] [master_key [$inst getMaster]]
 }
 set routed {}
 foreach net [$block getNets] {
@@ -58,9 +97,13 @@ repair_timing -setup -setup_margin $eco_setup_margin_ps -sequence vt_swap,sizeup
 # Every cell that the repair left alone is locked, so only new and resized cells move
 set locked {}
 set changed 0
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $keys $name] && [dict get $keys $name] eq [master_key [$inst getMaster]]} {
+    if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+      incr swapped
+    }
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -76,6 +119,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 puts "eco: $changed new or resized cells"
+puts "eco: $swapped cells swapped in place, their routes kept"
 
 # GLOBAL ROUTE
 # A net is routed again when its pins changed or a cell on it was resized or moved
