@@ -135,7 +135,7 @@ foreach net [$block getNets] {
 }
 # A repair that changed nothing leaves the routed database as it is, with no detailed routing: at the
 # top a routing pass over the block takes about 19 minutes.
-if {$changed == 0 && [llength $rerouted] == 0} {
+if {$changed == 0 && [llength $rerouted] == 0 && $swapped == 0} {
   puts "eco: no cell changed, the routed database is passed on"
   write_stage 5_eco
   extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
@@ -146,6 +146,26 @@ if {$changed == 0 && [llength $rerouted] == 0} {
   report_worst_slack -min -digits 1
   report_worst_slack -max -digits 1
   report_stage 5_eco
+  puts "eco: [expr {[clock seconds] - $stage_start}] s"
+  exit
+}
+
+# SWAPS IN PLACE
+# The incremental global router takes a repaired cell's nets off their detailed routes, which left 13 nets of
+# top run 12 open. Swaps alone are therefore made again on the routed database in a session of its own.
+if {$changed == 0 && [llength $rerouted] == 0} {
+  set swap_file $out_dir/5_eco_swaps.txt
+  set channel [open $swap_file w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      puts $channel [list $name [[$inst getMaster] getName]]
+    }
+  }
+  close $channel
+  set ::env(ECO_SWAPS) $swap_file
+  set ::env(ECO_ROUND) 0
+  exec openroad -no_init -no_splash -threads $route_threads -exit flow/stages/eco_route.tcl >@ stdout 2>@ stderr
   puts "eco: [expr {[clock seconds] - $stage_start}] s"
   exit
 }

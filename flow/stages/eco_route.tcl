@@ -6,6 +6,34 @@ set out_dir build/$block_name
 set round $::env(ECO_ROUND)
 set_thread_count $route_threads
 
+# SWAPS IN PLACE
+if {[info exists ::env(ECO_SWAPS)]} {
+  load_stage 5_route {SS FF}
+  set block [ord::get_db_block]
+  rename_for_netlist
+  set channel [open $::env(ECO_SWAPS)]
+  set swaps [split [string trim [read $channel]] \n]
+  close $channel
+  foreach swap $swaps {
+    lassign $swap name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+      error "eco: $name cannot take $master"
+    }
+  }
+  puts "eco: [llength $swaps] cells swapped on the routed database"
+  write_stage 5_eco
+  extract_parasitics -ext_model_file [kit_dir]/rcx_patterns.rules
+  write_spef $out_dir/5_eco.spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/5_eco.spef
+  }
+  report_worst_slack -min -digits 1
+  report_worst_slack -max -digits 1
+  report_stage 5_eco
+  exit
+}
+
 load_stage 5_eco_global {SS FF}
 set block [ord::get_db_block]
 
