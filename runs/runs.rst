@@ -428,6 +428,62 @@ synthesized. Hold is reported once the clock tree exists.
      - see run11
      - 9,105
      - 86.7%
+   * - 12
+     - slice
+     - 3c0c506, clean checkout at 40e6a48 and cff441e (``make signoff``)
+     - ECO, detailed route, extracted
+     - +44.6
+     - 0
+     - +9.7
+     -
+     - 0 markers
+     - 3,888
+     - 52.0%
+   * - 12
+     - slice
+     - 3c0c506
+     - sign-off, routed GDS (SIGNOFF OPEN, mutants only)
+     - +44.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,888
+     - 52.00%
+   * - 12
+     - top
+     - 3c0c506, flow at cff441e: port registers as sign-off counts them, slices balanced last and aimed 5 ps early,
+       fanout 32, hold at 15 ps, Vt swaps after the second global route
+     - global route and repair
+     - +25.8
+     - 0
+     - +15.0
+     - 0 after 2 extra iterations, 0 after repair
+     -
+     - 9,262
+     - 86.9%
+   * - 12
+     - top
+     - 3c0c506
+     - detailed route (8 passes), extracted
+     - -10.8
+     - -49.3
+     - +7.6
+     - 0
+     - 0 markers
+     - 9,262
+     - 86.9%
+   * - 12
+     - top
+     - 3c0c506, ECO at 241651b (6 Vt swaps, routes kept)
+     - sign-off, routed GDS (SIGNOFF FAIL: slack and record on bookkeeping; electrical, clocks, levels open)
+     - +2.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,131
+     - 86.9%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -454,6 +510,7 @@ Records
    closure
    eco_trial
    run11
+   run12
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
 the DEF of runs 2 and 3 after placement. ``fpr_slice_run9_final.png`` and ``fpr_top_run10_final.png`` are drawn by
