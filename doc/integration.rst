@@ -1,27 +1,29 @@
 Integration notes
 =================
 
-``fpr_top`` is delivered as one hard block, 272.106 x 295.92 um in top run 11, with four copies of the hardened slice
+``fpr_top`` is delivered as one hard block, 272.106 x 295.92 um in top run 12, with four copies of the hardened slice
 and the four rule-table macros inside it. Headers enter on the west edge and leave on the east edge. The register
 port, the test pins, the clocks and the resets enter on the south edge, in the channel between the two south slices.
 Every port, field and register is specified in :doc:`interface`. These notes cover what chip integration must connect
 and provide, and what the hand-off views contain.
 
-The design is not signed off. The views described here were written by ``make handoff`` from top run 11 and slice
-run 11 (``runs/run11.rst``), and ``make handoff-check`` read all 24 of them back. Top run 11's ECO stage stopped in its
-second detailed-routing round, so its final database, and every top figure below, comes from its routed database
-without the ECO's changes. The slice's figures come from its final database after its own ECO stage. Run 12 is in
-progress, and its figures will replace these. Figures that rest on the macros' typical-only views are estimates, and
-are marked so.
+The design is not signed off. In run 12 the slice's whole sign-off run ends SIGNOFF OPEN on its mutant score alone,
+and the top's ends SIGNOFF FAIL with its slew, port skew and ``levels`` checks open. The project's own checks miss on
+clock levels and flat timing, and every miss is listed under `Open items`_. The views described here were written by
+``make handoff`` from top run 12 and slice run 12 (``runs/run12.rst``), and ``make handoff-check`` read all 24 of them
+back. Run 12 began as a clean rebuild by ``make signoff``, but the top's ECO stage was changed twice while it ran. The
+top's final database, and every top figure below, comes from the stage's third pass, which made six Vt swaps on the
+routed database and kept its routes. The slice's figures come from its final database after its own ECO stage. Figures
+that rest on the macros' typical-only views are estimates, and are marked so.
 
 Ports
 -----
 
-The pin positions of top run 11 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
+The pin positions of top run 12 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
 the pin centres. Budgets are the time left outside the block and count from the mean clock arrival at the block's
 port registers. The block is timed with a BUFx2 driving each input and 5 fF on each output, and minimum delays are
-0 ps. In the sign-off of top run 11 the inputs meet hold when they change at the clock edge, and the outputs change
-no earlier than that edge (output hold +33.1 ps at FF).
+0 ps. In the sign-off of top run 12 the inputs meet hold when they change at the clock edge, and the outputs change
+no earlier than that edge (output hold +42.1 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +96,9 @@ run whenever either reset is asserted.
 The block's clock tree is built and balanced inside it. The chip delivers each clock to its pin and must place the
 logic that faces the block's ports in step with the block's port registers, which are clocked at the mean
 insertion delay below. The top's figures are the mean, earliest and latest arrival at its own registers from the clock
-pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 11). The
+pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 12). The
 slice's figure is the mean arrival at its registers from its own clock pin, written with its views from its final
-database and extracted parasitics (slice run 11), and comes on top of the top's tree up to the slice's pin.
+database and extracted parasitics (slice run 12), and comes on top of the top's tree up to the slice's pin.
 
 .. list-table::
    :header-rows: 1
@@ -106,23 +108,26 @@ database and extracted parasitics (slice run 11), and comes on top of the top's 
      - TT
      - FF
    * - ``clk_core``, top registers (mean, earliest to latest)
-     - 647.3 ps (519.8 to 714.7)
-     - 482.4 ps (390.0 to 534.8)
-     - 389.7 ps (316.5 to 434.6)
+     - 603.1 ps (514.4 to 685.4)
+     - 450.0 ps (385.7 to 511.3)
+     - 364.1 ps (312.9 to 413.0)
    * - ``clk_reg``, top registers (mean, earliest to latest)
-     - 127.6 ps (116.8 to 133.1)
-     - 94.9 ps (87.5 to 99.3)
-     - 76.4 ps (71.0 to 80.2)
+     - 127.9 ps (116.1 to 135.4)
+     - 95.2 ps (86.8 to 101.2)
+     - 76.7 ps (70.3 to 81.8)
    * - ``clk_core``, slice registers from the slice's pin (mean)
-     - 327.6 ps
-     - 243.9 ps
-     - 196.2 ps
+     - 327.1 ps
+     - 243.5 ps
+     - 195.9 ps
 
-Top run 11's tree aims the slices' clock pins 10 ps ahead of the top's register mean. With a BUFx2 driving the
-``clk_core`` pin, ``scripts/clock_levels`` on run 11 reads the top's registers at 661.1 ps at SS and 396.5 ps at FF,
-and the slices' registers 7.5 to 14.1 ps earlier at SS and 14.7 to 19.2 ps earlier at FF. Three slices are over the
-15 ps bound at FF. The Liberty views carry the top's side of that offset in their arcs. Flat timing across the levels
-misses as listed under `Open items`_.
+Top run 12's tree aims the slices' registers 5 ps ahead of the mean of the top's ``clk_core`` registers, taking the
+slice's insertion from its views. With a BUFx2 driving the ``clk_core`` pin, ``scripts/clock_levels`` on run 12 reads
+the top's registers at 617.1 ps at SS and 370.9 ps at FF, and the slices' registers 11.2 to 23.9 ps later at SS and
+between 4.5 ps earlier and 3.9 ps later at FF. Three slices are over the 15 ps bound at SS. In the top the slices'
+registers stand 343.8 ps at SS and 201.0 ps at FF after their clock pin, against the 327.1 ps and 195.9 ps of the
+views, which time the pin with an ideal edge while the tree drives it through the last BUFx2 of a delay chain. That
+edge is the likely cause, and it was not confirmed in run 12. The Liberty views carry the top's side of the slices'
+offset in their arcs. Flat timing across the levels misses as listed under `Open items`_.
 
 Resets
 ------
@@ -172,7 +177,7 @@ Scan
 ----
 
 The block has 24 full-scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chain lengths and polarities are
-those that ``scripts/scan_shift`` traced and shifted through on top run 11 with slice run 11, every chain returning
+those that ``scripts/scan_shift`` traced and shifted through on top run 12 with slice run 12, every chain returning
 after its length.
 
 .. list-table::
@@ -215,12 +220,12 @@ Power
 -----
 
 The supplies are VDD and VSS. Their pins are the block's M9 straps, 37 for each net, 2.0 um wide and running from
-y = 2.151 to 293.769 um in top run 11. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
+y = 2.151 to 293.769 um in top run 12. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
 x = 4.16 um, and each net repeats every 7.2 um. M8 carries the block's own straps, at the same width and pitch,
 across the slices' M7 supply pins and under the M9 pins.
 
 The block's IR figures assume the chip's flip-chip bumps, one for each rail on a 100 um grid with VSS 50 um right of
-and above VDD, centred on the die. On the die of top run 11 the VDD bumps are centred at x = 11.05, 111.05 and
+and above VDD, centred on the die. On the die of top run 12 the VDD bumps are centred at x = 11.05, 111.05 and
 211.05 um and y = 22.96, 122.96 and 222.96 um, and the VSS bumps at x = 61.05, 161.05 and 261.05 um and y = 72.96,
 172.96 and 272.96 um. Each bump lands on a 30 um square pad, which feeds every M9 strap of its own net under it along
 the pad's height. ``scripts/bump_sources`` writes these feed points (a point every 1.6 um along each strap, 594 for
@@ -231,10 +236,10 @@ elsewhere on the block.
 Static IR drop is within 3% per rail in total. Because the drops of the two levels add, the slice gets 1% (from its
 M7 pins to its cells) and the top 2% (from the bumps to the slices' pins and its own cells). The drop in the package
 and the bumps comes on top. The figures below are from sign-off's IR check in the whole sign-off run of each level
-(top run 11 at its routed database, slice run 11), which the power view copies. The slice's abstract draws each
+(top run 12 at its final database, slice run 12), which the power view copies. The slice's abstract draws each
 supply pin in pieces of about 10 um, so the top's solver spreads a slice's current over its height. The figures rest
-on the macros' typical-only views and are estimates. Their sum is 2.31% for VDD and 2.76% for VSS against 3%, which
-is an upper bound, because the two levels' worst points lie apart.
+on the macros' typical-only views and are estimates. Their sum, taken from the unrounded reports, is 2.27% for VDD
+and 2.41% for VSS against 3%, which is an upper bound, because the two levels' worst points lie apart.
 
 .. list-table::
    :header-rows: 1
@@ -244,19 +249,20 @@ is an upper bound, because the two levels' worst points lie apart.
      - VDD
      - VSS
      - worst at
-   * - slice (run 11)
+   * - slice (run 12)
      - 1%
      - 0.93%
      - 0.82%
      - clock leaf buffers at (66.53, 34.29) um (VDD) and (16.96, 34.02) um (VSS), in the slice's coordinates
-   * - top (run 11)
+   * - top (run 12)
      - 2%
-     - 1.38%
-     - 1.94%
-     - ``macro_clock_leaf_0`` at (32.13, 168.75) um (VDD) and ``place3691`` at (106.38, 115.02) um (VSS)
+     - 1.33%
+     - 1.59%
+     - ``macro_clock_leaf_0`` at (32.13, 168.75) um (VDD) and ``clkbuf_4_0__f__40650_`` at (105.95, 115.02) um
+       (VSS)
 
 The block's power below is taken at TT on the bench's activity by ``scripts/power_ratio``, which ``make handoff``
-ran on the final netlists of top run 11 and slice run 11 with their extracted parasitics. The macros' figures rest on
+ran on the final netlists of top run 12 and slice run 12 with their extracted parasitics. The macros' figures rest on
 their typical-only views and are estimates. Shift-mode power has not been measured.
 
 .. list-table::
@@ -266,17 +272,17 @@ their typical-only views and are estimates. Shift-mode power has not been measur
      - standard cells
      - macros (estimate)
    * - functional, full load (bench workload, 10,000 cycles)
-     - 54.47 mW
-     - 165.53 mW
+     - 54.78 mW
+     - 165.48 mW
    * - functional, idle (no fragments, sweep at its minimum rate, 65,535 cycles)
-     - 4.58 mW
+     - 4.53 mW
      - 14.32 mW
    * - scan shift
      - not measured
      - not measured
 
-The idle-to-full ratio of the standard cells is 8.40% against the specification's 15%, and the slice's own ratio is
-3.22% (0.239 against 7.420 mW, run 11). Sign-off's own power check reads 378.96 mW for the block at TT on the same
+The idle-to-full ratio of the standard cells is 8.27% against the specification's 15%, and the slice's own ratio is
+3.25% (0.241 against 7.418 mW, run 12). Sign-off's own power check reads 378.82 mW for the block at TT on the same
 workload, in which each slice counts with the 83.00 mW of its own sign-off run (75.70 mW of it macros). Both checks
 take the macros' power from their typical-only views, so these figures are estimates too.
 
@@ -303,8 +309,8 @@ reaches its signal pins at the edges on M3 to M6.
 
 Inside the block, the rows start 2.16 um inside the die edge on every side and are cut 1.0 um around every slice and
 rule table, so no standard cell stands closer. The block asks for no keep-out outside its outline, and none was
-analysed. The slices (127.926 x 111.78 um, slice run 11) stand in a 2x2 around a 68.04 um spine, the west and east
-pairs 11.916 um apart (top run 11).
+analysed. The slices (127.926 x 111.78 um, slice run 12) stand in a 2x2 around a 68.04 um spine, the west and east
+pairs 11.916 um apart (top run 12).
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +348,8 @@ Hand-off views
 ``signoff run signoff/LEVEL.toml --only power,ir``), whose figures the power view takes. ``make handoff-check`` reads
 every view back with the tools that an integrator would use and fails on any view that is missing or unreadable.
 Beyond reading them, it compares the pins of the abstract, the Liberty views and the pin table, and the slice and
-macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 11 and
-slice run 11 the views took 1,962 s, 1,336 s of it the bench activity for the power figures.
+macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 12 and
+slice run 12 the views took 1,773 s, 1,208 s of it the bench activity for the power figures.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +397,7 @@ slice run 11 the views took 1,962 s, 1,336 s of it the bench activity for the po
 The Liberty views carry the block's internal and switching power at the bench workload's full load as internal energy
 on ``clk_core``, half on each edge, so a reader gets it back at the clock's frequency. They also give the block's
 leakage and its supply pins (``pg_pin`` VDD and VSS at the corner's voltage). The figures come from a flat analysis
-of each corner with every slice annotated, on top run 11 and slice run 11, and include the macros' figures from
+of each corner with every slice annotated, on top run 12 and slice run 12, and include the macros' figures from
 their typical-only views, so they are estimates.
 
 .. list-table::
@@ -402,23 +408,23 @@ their typical-only views, so they are estimates.
      - internal and switching power at 850 MHz
      - leakage
    * - SS
-     - 240.9 pJ
+     - 240.8 pJ
      - 204.8 mW
-     - 7.80 mW
+     - 7.81 mW
    * - TT
-     - 252.7 pJ
-     - 214.9 mW
+     - 252.6 pJ
+     - 214.8 mW
      - 5.46 mW
    * - FF
-     - 273.1 pJ
-     - 232.2 mW
+     - 272.9 pJ
+     - 232.0 mW
      - 5.33 mW
 
 Open items
 ----------
 
-The design's misses are listed in ``signoff/pending``, with their causes in ``runs/run11.rst``. Run 12 is in
-progress, and its figures will replace these. The last two rows are gaps in the release and in the hand-off views.
+The design's misses are listed in ``signoff/pending``, with their causes in ``runs/run12.rst``. The last two rows are
+gaps in the release and in the hand-off views.
 
 .. list-table::
    :header-rows: 1
@@ -426,47 +432,45 @@ progress, and its figures will replace these. The last two rows are gaps in the 
    * - item
      - figure
      - from
-   * - top setup at SS
-     - -6.8 ps at 6 of 24,702 endpoints (``u_slice2`` ``res_valid`` into ``g_egress[0]``)
-     - top run 11, sign-off
-   * - top hold at FF
-     - -0.4 ps at one endpoint (``g_ingress[2]`` ``stage0_hdr[121]`` to ``stage1_port[11]``), in both modes
-     - top run 11, sign-off
    * - slew
-     - 94 pins over 0.32 ns at SS (80 at TT, 90 at FF), worst 0.434 ns, most of them the 73 loads of ``net1841``
-     - top run 11, sign-off
-   * - input buffers
-     - ``rst_core_n`` and ``rst_reg_n`` meet logic with no buffer between
-     - top run 11, sign-off
+     - 14 pins over 0.32 ns at SS, worst 0.344 ns (``_41831_/C2`` and ``_40953_/C1``), 4 at TT and FF
+     - top run 12, sign-off
    * - port skew on ``clk_core``
-     - 114.0 ps against 58.8 ps at SS (35 of 1,273 port registers), 82.7 ps at TT (7) and 66.1 ps at FF (5)
-     - top run 11, sign-off
+     - 77.9 ps against 58.8 ps at SS (5 of 1,275 port registers, the latest ``g_ingress[0]`` ``out_request[97]`` at
+       655.7 ps against a mean of 577.8 ps), while TT (57.9 ps) and FF (46.2 ps) pass
+     - top run 12, sign-off
    * - clock levels
-     - slices' registers 14.7 to 19.2 ps before the top's at FF against 15 ps, three slices over (7.5 to 14.1 ps at
-       SS)
-     - run 11, ``scripts/clock_levels``
+     - slices' registers 11.2 to 23.9 ps after the top's at SS against 15 ps, three slices over (-4.5 to +3.9 ps at
+       FF)
+     - run 12, ``scripts/clock_levels``
    * - flat timing across the levels
-     - setup -6.2 ps at SS (6 endpoints, -4.5 ps at the slices' ports), hold -22.2 ps at SS from input ports
-       (4 endpoints, which the top's sign-off passes) and -0.7 ps at FF at the slices' ports (5 endpoints, both modes)
-     - run 11, ``scripts/flat_timing``
+     - setup -7.9 ps at SS (2 endpoints, the inputs ``ing3_hdr[136]`` and ``ing3_hdr[151]`` into ``g_ingress[3]``, and
+       +16.0 ps at the slices' ports), while hold passes (+27.0 ps at SS, +5.5 ps at FF)
+     - run 12, ``scripts/flat_timing``
    * - slice mutants
      - 24 of 30 caught against 26, which also holds the top's ``levels`` check open
-     - slice run 11, sign-off
+     - slice run 12, sign-off
    * - release run
-     - ``make signoff`` from a clean checkout has not been run
-     -
+     - run 12 began as ``make signoff`` from a clean checkout, but the top's ECO stage ran twice more at later commits,
+       so it is not one clean run, and no release has been made
+     - run 12
    * - scan shift power
      - not measured
      -
 
-The top's ECO stage had repaired the setup and hold misses in its own timer (+8.4 ps and +5.1 ps) when its detailed
-route stopped on a pin without access, so the views carry neither repair. Top run 11 was built and timed against the
-views of slice run 11, which were written from the slice's final database with its extracted parasitics.
+Setup and hold pass at the top in run 12, with a setup slack of 2.2 ps at SS (``ing3_hdr[136]`` into ``g_ingress[3]``)
+and a hold slack of 7.6 ps at FF. The setup margin rests on the six Vt swaps of the ECO stage. Flat timing still
+misses on the same input path, because it counts the port budgets from the register nearest the mean of the whole
+block, which the late slices move later. The top's sign-off run ended SIGNOFF FAIL, and its two failed checks failed
+on bookkeeping alone. The ``slack`` check asked for the stale pending row to be removed, and ``record`` found the cell
+area and the hold slack moved from their recorded figures. Top run 12 was built and timed against the views of slice
+run 12, which were written from the slice's final database with its extracted parasitics.
 
-These physical checks pass on run 11:
+These physical checks pass on run 12:
 
 - the top routes with no router marker, and DRC and LVS are clean at both levels (the DRC deck ran on the windows
   that sign-off drew, 168 of the top's 840 and 36 of the slice's 156)
 - static IR drop is within its share at both levels (estimates)
-- no pin is over its capacitance limit, and clock slew is 43.4 ps at TT against 60 ps
+- no pin is over its capacitance limit, no port meets logic without a buffer, and the top's clock slew is 46.9 ps at
+  TT against 60 ps
 - the slice's utilization is 52.00% against its window of 51% to 52%
