@@ -6,78 +6,79 @@ per-pipe ingress with a CRC-16 hash and a rule-table read, a 4x4 steering crossb
 (each a 2-way, 512-entry fragment table rebanked onto eight 128x64 two-port macros, a 256-entry park store and a
 sweeper), a 4x4 return crossbar and a register port on its own 100 MHz clock.
 
-<img src="runs/fpr_top_run11_final.png" alt="Routed top of run 11: four slices around the spine, rule tables at its west end" width="450">
+<img src="runs/fpr_top_run12_final.png" alt="Routed top of run 12: four slices around the spine, rule tables at its west end" width="450">
 
-The picture is the routed top of run 11 (272.11 x 295.92 um), with the slices drawn as their abstracts. The colour in
+The picture is the routed top of run 12 (272.11 x 295.92 um), with the slices drawn as their abstracts. The colour in
 the spine and the channels is the standard-cell area per 2.7 um bin, the hatch darkens where the top's signal wiring
-is denser, and the M8 and M9 straps lie over both. The routed slice of run 11 is in
-[runs/fpr_slice_run11_final.png](runs/fpr_slice_run11_final.png), and the global route's congestion maps of runs 10
+is denser, and the M8 and M9 straps lie over both. The routed slice of run 12 is in
+[runs/fpr_slice_run12_final.png](runs/fpr_slice_run12_final.png), and the global route's congestion maps of runs 10
 and 9 are in [runs/fpr_top_run10_congestion.png](runs/fpr_top_run10_congestion.png) and
 [runs/fpr_slice_run9_congestion.png](runs/fpr_slice_run9_congestion.png).
 
-**The design is not signed off.** The slice's last whole sign-off run is SIGNOFF OPEN on its mutant score alone, and
-the top's is SIGNOFF FAIL with small timing, electrical and clock misses open, listed below with their figures. Its two
-failed checks failed on bookkeeping only (run 10's IR row, and the recorded wire length), and a partial run with the
-row removed and the figure recorded passed them.
+**The design is not signed off.** Run 12 rebuilt both levels from a clean checkout. The slice's sign-off run is
+SIGNOFF OPEN on its mutant score alone. The top's is SIGNOFF FAIL with 24 checks passed: setup and hold now pass,
+its two failed checks failed on bookkeeping only (a pending row to remove and figures to record), and slew at 14
+pins, port skew at SS and the slice's mutant score stay open. The project's own flat-timing and clock-level checks
+fail by small margins. Every open item is listed below with its figure.
 
 ## Targets and results
 
-Figures come from the runs named in [runs/runs.rst](runs/runs.rst) and recorded in [runs/run11.rst](runs/run11.rst).
-The RTL is frozen at 3c0c506. Slice run 11 was built by `make slice-views slice-final` at commit f72a630. Top run 11
-was placed and routed by `make top-final` (placement and tree at b0d5be1, routing at 5a504f9) on slice run 11's
-views; its ECO stage was stopped in its second routing round, so its final database and GDS were written by
-`flow/stages/final.tcl` and `flow/stages/gds.py` from the routed database, outside make, in a clone at 7a6be95.
-`make signoff` has not yet been run from a clean checkout, so these runs are not a release. Figures that rest on the
-typical-only macro views are estimates.
+Figures come from run 12, recorded in [runs/run12.rst](runs/run12.rst) and listed with every other run in
+[runs/runs.rst](runs/runs.rst). The RTL is frozen at 3c0c506. Run 12 is `make signoff` from a clean checkout: both
+levels were built from nothing at cff441e, and the top's ECO stage, sign-off run and own checks ran again at 241651b
+on the databases that build had routed (see "Release" below). Figures that rest on the typical-only macro views are
+estimates.
 
 | target (the specification's) | result | from |
 |---|---|---|
-| throughput at least 2.38 G fragments/s | 2.417 Gfps | sign-off bench run `workload` (RTL), run 11 |
-| header to PSID at most 10 cycles | 10 cycles on the RTL, on the slice's final netlist, on the top's final netlist with the slices as RTL, and on the top's final netlist with the slice's final netlist in every slice | sign-off bench run `latency` and its gate-level runs (run 11), `make latency-netlist` (top run 11 with slice run 11) |
-| clk_core 1.176 ns at SS with OCV, slice | setup +45.1 ps at SS, hold +8.8 ps, both modes, every corner | run 11, whole sign-off run |
-| clk_core 1.176 ns at SS with OCV, top | setup -6.8 ps at SS (6 endpoints, from `u_slice2` into `g_egress[0]`); hold -0.4 ps at FF (1 endpoint); not met | run 11, whole sign-off run |
-| flat timing across the levels | setup -6.2 ps (6 endpoints, -4.5 ps at the slices' ports); hold -22.2 ps at SS from input ports (4 endpoints) and -0.7 ps at FF (5 endpoints, at the slices' ports); not met | run 11, `scripts/flat_timing` |
-| table read cycle without an added cycle | met: +407.5 ps at SS into `compare_key_match` (estimate) | run 11, [runs/fpr_slice_run11_read_cycle_path.txt](runs/fpr_slice_run11_read_cycle_path.txt) |
-| slice utilization 51% to 52% (routed) | 52.00% | run 11, `scripts/utilization` |
-| outline goals: slice 13,400 to 14,400 um2, top 74,000 to 81,500 um2 | 14,299.6 um2 and 80,521.6 um2 | run 11, sign-off `goals` |
-| channels between slices at most 12 um | 11.916 um | run 11, `scripts/utilization` |
-| SLVT at most 32% of cells | 5.78% over the block, 7.76% slice, 2.11% top | `scripts/slvt_share` on run 11 |
-| static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 1.38%, VSS 1.94%, with each bump modelled as its 30 um pad and the slice's pins in 10 um pieces (estimates) | run 11, sign-off |
-| standard-cell idle power at most 15% of full load | slice 3.25% (0.241 / 7.411 mW), top with its slices 8.30% (4.551 / 54.845 mW); idle over one sweep window at the minimum rate (65,535 cycles), full load over the 10,000-cycle workload window, at TT with extracted parasitics | run 11 (top at its routed database), analysed again with six-digit power reports, `scripts/power_ratio` |
-| clock levels balanced within 15 ps | slices' register means from the top's at SS -10.9, -9.9, -7.5, -14.1 ps, at FF -18.0, -17.5, -14.7, -19.2 ps (three over); not met | run 11, `scripts/clock_levels` |
+| throughput at least 2.38 G fragments/s | 2.417 Gfps | sign-off bench run `workload` (RTL), run 12 |
+| header to PSID at most 10 cycles | 10 cycles on the RTL, on the slice's final netlist, on the top's final netlist with the slices as RTL, and on the top's final netlist with the slice's final netlist in every slice | sign-off bench run `latency` and its gate-level runs, `make latency-netlist`, run 12 |
+| clk_core 1.176 ns at SS with OCV, slice | setup +44.6 ps at SS, hold +9.7 ps at FF, both modes, every corner | run 12, sign-off |
+| clk_core 1.176 ns at SS with OCV, top | setup +2.2 ps at SS, hold +7.6 ps at FF, both modes, every corner | run 12, sign-off |
+| flat timing across the levels | setup -7.9 ps at SS on 2 input paths into `g_ingress[3]` (+16.0 ps at the slices' ports); hold passes (+5.5 ps at FF); not met | run 12, `scripts/flat_timing` |
+| table read cycle without an added cycle | met: +407.5 ps at SS into `compare_key_match` (estimate) | run 11, [runs/fpr_slice_run11_read_cycle_path.txt](runs/fpr_slice_run11_read_cycle_path.txt); not repeated on run 12 |
+| slice utilization 51% to 52% (routed) | 52.00% | run 12, `scripts/utilization` |
+| outline goals: slice 13,400 to 14,400 um2, top 74,000 to 81,500 um2 | 14,299.6 um2 and 80,521.6 um2 | run 12, sign-off `goals` |
+| channels between slices at most 12 um | 11.916 um | run 12, `scripts/utilization` |
+| SLVT at most 32% of cells | 5.66% over the block, 7.76% slice, 1.89% top | `scripts/slvt_share` on run 12 |
+| static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 1.33%, VSS 1.59%, with each bump modelled as its 30 um pad and the slice's pins in 10 um pieces (estimates) | run 12, sign-off |
+| standard-cell idle power at most 15% of full load | slice 3.25% (0.241 / 7.418 mW), top with its slices 8.27% (4.532 / 54.780 mW); idle over one sweep window at the minimum rate (65,535 cycles), full load over the 10,000-cycle workload window, at TT with extracted parasitics | run 12, `scripts/power_ratio` |
+| clock levels balanced within 15 ps | slices' register means from the top's at SS +16.9, +11.2, +23.9, +19.4 ps, at FF -1.3, -4.5, +3.9, +1.4 ps (three over at SS); not met | run 12, `scripts/clock_levels` |
 
-Size: the block synthesizes to 133,206 cells (four slices of 22,082 and the top's 44,878) and routes to 159,337
-standard cells without taps and fill (four of 26,132 and the top's 54,809), with 40 macros, against the
-specification's estimate of about 105,000 cells and 40 macros. The top's own logic is the difference: the crossbars'
-source buffers and the queue depths that the throughput needs put 11,840 flops in it (doc/plan.rst, "Top size"),
-and the routed counts add the clock trees, scan, hold cells and repair.
+Size: the block synthesizes to 133,206 cells (four slices of 22,082 and the top's 44,878), and sign-off counts
+163,364 placed cells (four slices of 26,213 and the top's 58,512), with 40 macros, against the specification's
+estimate of about 105,000 cells and 40 macros. The top's own logic is the difference: the crossbars' source buffers
+and the queue depths that the throughput needs put 11,840 flops in it (doc/plan.rst, "Top size"), and the placed
+counts add the clock trees, scan, hold cells and repair.
 
-Clock insertion delay at SS: the top's registers 638.1 ps, a slice's registers 343.7 ps from its clock pin (run 10,
-`scripts/clock_levels`).
+Clock insertion delay of run 12 (`scripts/clock_levels`): the top's registers 617.1 ps at SS and 370.9 ps at FF, a
+slice's registers 343.8 ps at SS and 201.0 ps at FF from its clock pin.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the design review table, both Murphi
 models, the RTL and its self-checking testbench (twelve runs), coverage (100% of lines and branches, in CI), RTL
 freeze at 3c0c506, and the outline derived again from the routed area (doc/plan.rst, "Outline after the first full
-pass"). The slice (run 11, with the ECO stage) passes every check of a whole sign-off run on its routed GDS except the
-mutant score, with its utilization in the window. The top (run 11) routes with no router marker, DRC and LVS are
-clean, its static IR drop is within 2% on both rails, its clock slew is within 60 ps, and its scan shift through 24
-chains, four-state run, SLVT share, channels and the latency with both final netlists pass.
+pass"). In run 12 the slice passes every check of a whole sign-off run except the mutant score, with its utilization
+in the window. The top meets setup and hold in both modes at every corner, routes with no router marker, its DRC,
+LVS and routing checks are clean, its static IR drop is within 2% on both rails, and its clock slew is within 60 ps.
+Scan shift through 24 and 4 chains, the four-state run, SLVT share, channels and utilization pass.
 
 Open, each listed in `signoff/pending` with its figure:
-- Top timing: setup -6.8 ps at 6 endpoints (from `u_slice2` into `g_egress[0]`), hold -0.4 ps at one endpoint at
-  FF. The ECO stage had repaired both in its own timer (+8.4 ps and +5.1 ps) when its detailed route stopped on a
-  pin without access (DRT-1231) and then made slow progress, so the sign-off ran on the routed database without it.
-- Top electrical: 94 pins over the slew limit at SS, most of them the 73 loads of one net (`net1841`, 0.434 ns
-  against 0.32 ns), and the two reset inputs without a buffer, which the input buffering left out with the clocks.
-- Top clocks: port skew 114 ps against 58.8 ps at SS (35 of 1,273 port registers, the earliest in `u_return_xbar`);
-  clock levels: the slices' registers 14.7 to 19.2 ps early at FF against 15 ps.
-- Flat timing: the same setup paths, and hold at SS from input ports (-22.2 ps) that sign-off's own budgets pass.
+- Top electrical: 14 pins over the slew limit at SS (worst 0.344 ns against 0.32 ns), 4 at TT and FF.
+- Top clocks: port skew 77.9 ps against 58.8 ps at SS (5 of 1,275 port registers, the latest `g_ingress[0]`
+  `out_request[97]` at 655.7 ps against a mean of 577.8 ps); TT and FF pass.
+- Clock levels: the slices' registers 11 to 24 ps late at SS (FF passes). The tree balances the slices on the
+  registers' insertion that their views write (327.1 ps at SS), which the slice's own session measures from an ideal
+  edge at its clock pin. In the top the pin is driven by the last BUFx2 of a delay chain (an 84 ps edge in run 11's
+  timing), and the registers' insertion reads 343.8 ps, so the slices stand about 17 ps later than the tree aimed.
+- Flat timing: setup -7.9 ps at SS on two input paths into `g_ingress[3]`, which the top's own sign-off passes at
+  +2.2 ps. Flat timing counts the budgets from the whole block's mean arrival, which the late slices move later.
 - Slice mutants: 24 of 30 caught against 26, after three attempts at better tests; five survivors change no port in
   any reachable state and the sixth only moves cycles whose order the specification leaves free. The top's
   `levels` check stays open on it.
-- `make signoff` from a clean checkout has not been run and timed, and no release has been made.
+- Run 12 is not a single clean `make signoff`: its top ECO stage was changed twice while it ran. No release has
+  been made, since nothing may be open for one.
 
 ## Layout of the repository
 
@@ -121,21 +122,33 @@ Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-vie
 SLVT share, the four-state check, flat timing, clock levels, utilization, the idle-to-full power ratio and the latency
 on both final netlists, each filing its miss in `signoff/pending`), `make latency-netlist` and its self-test
 `make latency-netlist-selftest`, and `make model`. `make read-cycle-path` writes the routed slice's worst table
-read-cycle path. Build outputs go to `build/`. `make signoff` from a clean checkout has not been timed end to end.
-Its stages were timed one by one in run 11 (8 threads for routing, 4 elsewhere): the slice takes about 55 minutes to
-its views (27 minutes in the route stage, 17 in the ECO stage), the top about 2 hours to its routed
-database (1 hour 46 minutes in the route stage), and its ECO stage did not finish (stopped after 45 minutes). The
-slice's sign-off run takes about 14 minutes and the top's about 35 minutes at `-j 6`, and the own checks about 30
-minutes, most of it the power ratio's and the latency check's simulation builds.
+read-cycle path. Build outputs go to `build/`.
 
 The hand-off views (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF at each corner, SDC by mode, the
 floorplan DEF with a pin table, and the power view) are written into `build/handoff` from the routed databases as
 they stand, which the target never rebuilds, and from both levels' sign-off reports:
 
-    make handoff HANDOFF_RUN="top run 7, slice run 5"
+    make handoff HANDOFF_RUN="top run 12, slice run 12"
     make handoff-check
 
-On run 7 and run 5 the views took 31 minutes, 21 of them in the bench activity for the power models, and the
-read-back 2 minutes. From top run 11 (its routed database, in the same clone as its sign-off) and slice run 11 they
-took 32 minutes, and the read-back passed on all 24 views (clk_core insertion 647.3 ps at SS, 389.7 ps at FF).
-doc/integration.rst still quotes runs 7 and 5 where it gives their figures.
+From top run 12 and slice run 12 the views took 30 minutes, 20 of them in the bench activity for the power
+models, and the read-back passed on all 24 views (clk_core insertion 603.1 ps at SS, 364.1 ps at FF). The
+integration notes (doc/integration.rst) quote this hand-off.
+
+## Release
+
+No release has been made. Run 12 is the rebuild that a release needs, and the table above quotes it, but it is not
+a single clean run and items stay open. `make signoff` began in a clean clone at 40e6a48 at 13:30 (UTC) and built
+the slice to its views in 58 minutes and the top to its routed database in another 1 hour 45 minutes (route stage 1
+hour 31 minutes), 8 threads for routing and 4 elsewhere. While it ran, the checkout moved to cff441e (during the
+slice's route, a change to `flow/fpr_top/` only) and to 627d9b7 (scripts only). The top's ECO stage then began a
+detailed route over the whole block for six Vt swaps and was stopped after 9 minutes, 2 hours 53 minutes into the
+run. The stage was changed (f775686, 241651b) and run twice more on the routed databases with `make -o`, and the
+steps of `make signoff` after its builds followed: the top's sign-off run (16 minutes) and `make -k own-checks`
+(32 minutes, beside the hand-off and the top's `--release` run). The slice's sign-off run (6 minutes) ran after the first of those ECO passes, which leaves the
+slice untouched.
+
+| level | `signoff run` | `signoff run --release` |
+|---|---|---|
+| fpr_slice | SIGNOFF OPEN, 27 passed, mutants open | SIGNOFF FAIL, 27 passed, mutants failed (23 minutes at `-j 3`) |
+| fpr_top | SIGNOFF FAIL, 24 passed; slack and record fail on bookkeeping; electrical, clocks and levels open | running when this table was written |
