@@ -181,6 +181,10 @@ After the fpr_top:slack row was removed and the electrical and clocks rows rewri
 (``signoff run signoff/fpr_top.toml --only placement,slack --record``, 3 minutes) passed both checks and recorded the
 new cell area and slacks in ``runs/signoff.csv``.
 
+A ``--release`` run of the top on the same database (``--release -j 3``, 70 minutes beside the own checks and the
+hand-off) ended SIGNOFF FAIL with 25 checks passed and slack, clocks, electrical and levels failed. It read the
+pending list before the slack row was removed, so its slack check failed on that row alone.
+
 Own checks of run 12
 ~~~~~~~~~~~~~~~~~~~~
 

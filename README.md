@@ -151,4 +151,4 @@ slice untouched.
 | level | `signoff run` | `signoff run --release` |
 |---|---|---|
 | fpr_slice | SIGNOFF OPEN, 27 passed, mutants open | SIGNOFF FAIL, 27 passed, mutants failed (23 minutes at `-j 3`) |
-| fpr_top | SIGNOFF FAIL, 24 passed; slack and record fail on bookkeeping; electrical, clocks and levels open | running when this table was written |
+| fpr_top | SIGNOFF FAIL, 24 passed; slack and record fail on bookkeeping; electrical, clocks and levels open | SIGNOFF FAIL, 25 passed; failed: slack (the stale pending row, read before it was removed), clocks, electrical, levels (70 minutes at `-j 3`, beside the own checks and the hand-off) |
