@@ -26,11 +26,14 @@ puts [format "macro clock: %.1f ps against %.1f ps" $measured $target]
 # The slices come last, timed as after the tree with the constraints read again, and aimed against the mean of
 # clk_core's registers alone. Run 12's first tree aimed them before the macro clocks and against a mean that held
 # the register port's registers, 9 ps under the mean that the tree stage ended with.
+# The view's insertion delay holds for a sharp edge at the slice's pin (12.8 fF), so a strong buffer drives the pin.
+# With the last BUFx2 of the chain there, run 12's pins saw 80 ps of slew and the registers 344 ps in place of 327 ps at SS.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 set slice_insertion [block_insertion_ps build/$slice_master/views/${slice_master}_SS.insertion]
 set slice_offset [expr {$clock_block_offset_ps + [clock_mean_arrival_ps $clock_port] - [mean_register_arrival_ps]}]
-balance_block_clocks $clock_port $slice_insertion $clock_block_tolerance_ps $clock_delay_buffer $slice_offset
+balance_block_clocks $clock_port $slice_insertion $clock_block_tolerance_ps $clock_delay_buffer $slice_offset \
+  $clock_block_driver
 
 report_clock_latency -clock $clock_port > $out_dir/reports/4_cts_latency.txt

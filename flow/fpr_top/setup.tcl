@@ -78,13 +78,14 @@ set clock_block_offset_ps -5            ;# from the tree to run 11's routed top 
 set port_register_window_ps 25         ;# run 10's earliest port registers were 69 ps before the mean at SS, against 58.8 ps
 set port_register_target_ps 5
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_block_driver BUFx12_ASAP7_75t_L  ;# run 12's last BUFx2 gave the slice pins 80 ps of slew at SS, and the slices ran 17 ps later than their views
 set test_controls {scan_en test_mode}
 set setup_margin_ps 25                   ;# run 7 lost 88 ps from global route to sign-off
 set hold_margin_ps 15                   ;# run 11's routed top read -0.4 ps at FF on one endpoint at 10
 set input_hold_margin_ps 35             ;# sign-off read input ports' hold 30 ps under the margin at global route in run 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40              ;# the tree skew between gated and free branches costs hold buffers
-set repair_design_options {-slew_margin 20}   ;# routing took run 10's slew 16% over the limit on 24 pins
+set repair_design_options {-slew_margin 35}   ;# detailed routing took run 12's slews up to 39% over their global-route estimate
 set max_fanout 32                       ;# run 11's second global route took a 73-load net to 0.434 ns of slew
 set global_reroute_all 1                ;# see the route stage: the incremental router's overflow at a slice's edge
 set global_route_vt_swap 1              ;# the second global route took 23 ps of setup in run 11

@@ -414,8 +414,9 @@ proc block_insertion_ps {insertion_file} {
 
 # Each hardened block's clock pin gets a chain of delay buffers, so that its registers arrive with
 # the top's mean by the registers' insertion delay written with its views. One stage goes in first to measure the stage delay,
-# and a last pass trims what the second left.
-proc balance_block_clocks {clock insertion_ps tolerance_ps delay_master {offset_ps 0.0}} {
+# and a last pass trims what the second left. With a driver master, one such buffer drives the pin and the
+# delay stages go in ahead of it, because the view's insertion delay holds for a sharp edge at the pin.
+proc balance_block_clocks {clock insertion_ps tolerance_ps delay_master {offset_ps 0.0} {driver_master ""}} {
   set target [expr {[mean_register_arrival_ps] + $offset_ps}]
   set blocks {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -427,30 +428,61 @@ proc balance_block_clocks {clock insertion_ps tolerance_ps delay_master {offset_
       lappend blocks [list $inst $arrival]
     }
   }
+
+  # Pin drivers
+  set chain_inputs {}
+  foreach item $blocks {
+    set inst [lindex $item 0]
+    set clock_input [$inst findITerm $clock]
+    if {$driver_master eq ""} {
+      dict set chain_inputs [$inst getName] $clock_input
+      continue
+    }
+    lassign [$clock_input getAvgXY] ok x y
+    set name "[$inst getName]_clock_driver"
+    set driver [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $driver_master] $name]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect [$clock_input getNet]
+    set output [new_clock_net $name]
+    [$driver findITerm Y] connect $output
+    $clock_input disconnect
+    $clock_input connect $output
+    dict set chain_inputs [$inst getName] [$driver findITerm A]
+  }
+  if {$driver_master ne ""} {
+    estimate_parasitics -placement
+    set blocks [lmap item $blocks {
+      set inst [lindex $item 0]
+      list $inst [arrival_ps [iterm_pin [$inst findITerm $clock]]]
+    }]
+  }
+
+  # Delay stages
   set added 0
   set step 15.0
   foreach pass {0 1 2} {
     set stages 0
     foreach item $blocks {
       set inst [lindex $item 0]
-      set clock_input [$inst findITerm $clock]
-      set arrival [arrival_ps [iterm_pin $clock_input]]
+      set arrival [arrival_ps [iterm_pin [$inst findITerm $clock]]]
       set late [expr {$target - $arrival - $insertion_ps}]
       if {$late <= $tolerance_ps} {
         continue
       }
       set count [expr {$pass == 0 ? 1 : int(round($late / $step))}]
-      lassign [$clock_input getAvgXY] ok x y
+      set chain_input [dict get $chain_inputs [$inst getName]]
+      lassign [[$inst findITerm $clock] getAvgXY] ok x y
       for {set stage 0} {$stage < $count} {incr stage} {
         set name "[$inst getName]_clock_delay_${pass}_$stage"
         set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $delay_master] $name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect [$clock_input getNet]
+        [$buffer findITerm A] connect [$chain_input getNet]
         set output [new_clock_net $name]
         [$buffer findITerm Y] connect $output
-        $clock_input disconnect
-        $clock_input connect $output
+        $chain_input disconnect
+        $chain_input connect $output
         incr added
       }
       incr stages $count
