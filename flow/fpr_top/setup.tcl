@@ -85,7 +85,7 @@ set hold_margin_ps 15                   ;# run 11's routed top read -0.4 ps at F
 set input_hold_margin_ps 35             ;# sign-off read input ports' hold 30 ps under the margin at global route in run 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40              ;# the tree skew between gated and free branches costs hold buffers
-set repair_design_options {-slew_margin 35}   ;# detailed routing took run 12's slews up to 39% over their global-route estimate
+set repair_design_options {-slew_margin 50}   ;# detailed routing took run 12's slews up to 39% over the final global routes, and the second global route takes repaired nets up to 36% over the margin
 set max_fanout 32                       ;# run 11's second global route took a 73-load net to 0.434 ns of slew
 set global_reroute_all 1                ;# see the route stage: the incremental router's overflow at a slice's edge
 set global_route_vt_swap 1              ;# the second global route took 23 ps of setup in run 11
