@@ -484,6 +484,50 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      - 9,131
      - 86.9%
+   * - 13
+     - slice
+     - 3c0c506, clean checkout at 6721cf5 and 0b49c44 (``make signoff``), the slice's flow as in run 12
+     - sign-off, routed GDS (SIGNOFF OPEN, mutants only)
+     - +44.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,888
+     - 52.00%
+   * - 13
+     - top
+     - 3c0c506, flow at 0b49c44: a BUFx12 on each slice's clock pin, slew margin 50%
+     - global route and repair
+     - +25.1
+     - 0
+     -
+     - 0 after 2 extra iterations, 0 after repair
+     -
+     - 9,421
+     - 87.1%
+   * - 13
+     - top
+     - 3c0c506
+     - detailed route (8 passes), extracted; the ECO changed nothing
+     - +2.6
+     - 0
+     - +0.9
+     - 0
+     - 0 markers
+     - 9,421
+     - 87.1%
+   * - 13
+     - top
+     - 3c0c506
+     - sign-off, routed GDS (SIGNOFF OPEN: clocks, levels)
+     - +2.6
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 9,291
+     - 87.1%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -511,6 +555,7 @@ Records
    eco_trial
    run11
    run12
+   run13
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
 the DEF of runs 2 and 3 after placement. ``fpr_slice_run9_final.png`` and ``fpr_top_run10_final.png`` are drawn by
