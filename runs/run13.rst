@@ -280,3 +280,15 @@ the top's sign-off run had ended, beside the own checks and the top's ``--releas
    HANDOFF CHECK PASS: 24 views read back from build/handoff
 
 The pin table and the bump points are the same as run 12's.
+
+A ``--release`` run of the top on the same databases (``--release -j 3``, started when the top's GDS was written,
+70 minutes beside the sign-off run, the own checks and the hand-off) ended SIGNOFF FAIL with 27 checks passed and
+clocks and levels failed, the two items that the whole run left open. A partial run afterwards
+(``--only placement,slack,power,routing --record``, 9 minutes) wrote the top's moved figures (cell area, slacks,
+power, wire length) into ``runs/signoff.csv``.
+
+Not run
+~~~~~~~
+
+Shift-mode power was not measured. The DRC deck ran on the windows that sign-off drew (168 of the top's 840 and 36 of
+the slice's 156), not on the whole die.
