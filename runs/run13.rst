@@ -292,3 +292,13 @@ Not run
 
 Shift-mode power was not measured. The DRC deck ran on the windows that sign-off drew (168 of the top's 840 and 36 of
 the slice's 156), not on the whole die.
+
+After run 13
+------------
+
+The tree stage now balances the port registers after the scan reorder. A tree of the top on run 13's placement with
+this order found 1,279 port registers (1,276 before), delayed 23 early ones in 11 leaf nets with 49 buffers, and
+ended with every port register between -10.3 and +49.9 ps of the mean at SS, in the flow's timing of the tree
+stage's database, against -92.1 to +27.3 ps in run 13. Setup at the tree read +24.1 ps (+16.2 ps in run 13) and
+the hold repair inserted 9,118 and 407 cells (9,095 and 408). The latest register is again ``g_ingress[0]``'s
+``out_request[97]`` behind the long-wire repeaters. This tree has not been routed.

@@ -18,18 +18,20 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# SCAN ORDER
+reorder_scan_chains $scan_chains $asynchronous_inputs $scan_band_um $scan_bin_ps $out_dir/reports/scan_order.txt
+estimate_parasitics -placement
+
 # PORT REGISTERS
 # A level may delay its early port registers towards the clock's mean. They are measured only now,
-# because with the constraints read before the tree 272 of them read more than 25 ps early, against 7 after it.
+# because with the constraints read before the tree 272 of them read more than 25 ps early, against 7 after it,
+# and after the scan reorder, whose new chain ends are port registers too. Top run 13 balanced them ahead of the
+# reorder and left six chain ends 85 to 92 ps early.
 if {[info exists port_register_window_ps]} {
   balance_port_registers $clock_port [concat $clock_pins $test_controls] $port_register_window_ps \
     $port_register_target_ps $clock_delay_buffer
   estimate_parasitics -placement
 }
-
-# SCAN ORDER
-reorder_scan_chains $scan_chains $asynchronous_inputs $scan_band_um $scan_bin_ps $out_dir/reports/scan_order.txt
-estimate_parasitics -placement
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100

@@ -70,8 +70,9 @@ Open, each listed in `signoff/pending` with its figure:
   511.1 ps against a mean of 596.7 ps) and 60.8 ps at TT (2 over); FF passes. The six are the ends of scan chains, the
   first flop behind a `scan_in` pin or the last one ahead of a `scan_out` pin, which sign-off counts as port
   registers in the functional mode. The tree stage balances its port registers before it reorders the chains, so it
-  never saw these six, which the reorder made chain ends, and left them 85 to 92 ps early. Balancing after the
-  reorder is the fix. It changes the tree stage, and it has not been run.
+  never saw these six, which the reorder made chain ends, and left them 85 to 92 ps early. The tree stage now balances
+  after the reorder (the commit after the release). A tree built that way on run 13's placement put every port
+  register within -10.3 and +49.9 ps of the mean, against -92.1 to +27.3 ps in run 13. It has not been routed.
 - Clock levels: `u_slice0`'s registers 17.4 ps after the top's at SS, against 15 ps (the other slices +0.6 to
   +12.6 ps; FF passes). Driving the slices' clock pins with a BUFx12 took the slices' insertion in the top from
   343.8 ps to 331.6 ps at SS (327.1 ps in the view). The rest is routing: the slices' pins moved by -10.9 to +5.3 ps
@@ -154,6 +155,10 @@ alone.
 |---|---|---|
 | fpr_slice | SIGNOFF OPEN, 27 passed, mutants open | SIGNOFF FAIL, 27 passed, mutants failed (20 minutes at `-j 3`, beside the top's build) |
 | fpr_top | SIGNOFF OPEN, 27 passed, clocks and levels open | SIGNOFF FAIL, 27 passed, clocks and levels failed (70 minutes at `-j 3`, beside the sign-off run, the own checks and the hand-off) |
+
+The commit after the release moves the tree stage's port-register balancing behind the scan reorder, for the port
+skew above. `flow/stages/cts.tcl` is an input of both levels' tree stages, so `make signoff` at that commit
+rebuilds both levels from the tree stage on, and that has not been run. The figures in this README are run 13's.
 
 Own checks: scan shift, the four-state run, SLVT share, flat timing, utilization, the power ratio and the latency on
 both final netlists pass, and the clock levels fail (`u_slice0` +17.4 ps at SS). In the clone, where no locked limits
