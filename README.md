@@ -71,7 +71,7 @@ Open, each listed in `signoff/pending` with its figure:
   first flop behind a `scan_in` pin or the last one ahead of a `scan_out` pin, which sign-off counts as port
   registers in the functional mode. The tree stage balances its port registers before it reorders the chains, so it
   never saw these six, which the reorder made chain ends, and left them 85 to 92 ps early. The tree stage now balances
-  after the reorder (the commit after the release). A tree built that way on run 13's placement put every port
+  after the reorder (e463715, after the release). A tree built that way on run 13's placement put every port
   register within -10.3 and +49.9 ps of the mean, against -92.1 to +27.3 ps in run 13. It has not been routed.
 - Clock levels: `u_slice0`'s registers 17.4 ps after the top's at SS, against 15 ps (the other slices +0.6 to
   +12.6 ps; FF passes). Driving the slices' clock pins with a BUFx12 took the slices' insertion in the top from
@@ -113,7 +113,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state check and its failing
 copy, the slice flow through placement with the floorplan and scan checks, the self-tests of the flat-timing,
 clock-level, utilization and hand-off checks, and `signoff run --early` on the placed slice and the synthesized top. On a
-clean clone with an empty HOME it took 9 minutes, with the top's tree stage beside it.
+clean clone with an empty HOME it took 8 minutes 26 s, with nothing beside it.
 
 Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-views` and `make top-views`,
 `make pictures` (the layout pictures, with `SLICE_RUN` and `TOP_RUN` naming the runs in their legends),
@@ -148,7 +148,7 @@ another 1 hour 45 minutes (route stage 1 hour 24 minutes). The sign-off runs too
 0b49c44 at 19:50, during the slice's ECO stage. That commit changes only the top's slew margin in
 `flow/fpr_top/setup.tcl`, so every top stage ran on it and the slice's stamps are those that 0b49c44 computes. When
 the top's final report showed no pin over the slew limit, the `fpr_top:electrical` row was removed from the pending
-list before the top's sign-off run, as in this commit. The target ended with exit status 2, on the clock-level check
+list before the top's sign-off run, and the same removal is committed. The target ended with exit status 2, on the clock-level check
 alone.
 
 | level | `signoff run` | `signoff run --release` |
@@ -156,7 +156,7 @@ alone.
 | fpr_slice | SIGNOFF OPEN, 27 passed, mutants open | SIGNOFF FAIL, 27 passed, mutants failed (20 minutes at `-j 3`, beside the top's build) |
 | fpr_top | SIGNOFF OPEN, 27 passed, clocks and levels open | SIGNOFF FAIL, 27 passed, clocks and levels failed (70 minutes at `-j 3`, beside the sign-off run, the own checks and the hand-off) |
 
-The commit after the release moves the tree stage's port-register balancing behind the scan reorder, for the port
+Commit e463715, after the release, moves the tree stage's port-register balancing behind the scan reorder, for the port
 skew above. `flow/stages/cts.tcl` is an input of both levels' tree stages, so `make signoff` at that commit
 rebuilds both levels from the tree stage on, and that has not been run. The figures in this README are run 13's.
 
