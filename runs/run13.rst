@@ -1,5 +1,5 @@
 Run 13: clean rebuild with driven slice clock pins and a wider slew margin
-=========================================================================
+==========================================================================
 
 Run 13 is ``make signoff`` from a clean clone of commit 6721cf5. It
 takes two fixes for the top that run 12's own checks and sign-off asked for. Both levels synthesize the RTL of commit
