@@ -74,7 +74,7 @@ set gate_advance_passes 4              ;# late gated groups move up the tree; ru
 set gate_balance_share 0.5             ;# gated branches are delayed up to the median register's arrival
 set clock_balance_tolerance_ps 15
 set clock_block_tolerance_ps 6
-set clock_block_offset_ps -5            ;# from the tree to run 11's routed top the slices moved 9 ps later at SS and 2 ps at FF
+set clock_block_offset_ps -14           ;# aimed at -5, run 13's routed top read the slices' register means +0.6 to +17.4 ps (mean +9.7) off the top's at SS and -1.0 to +7.6 at FF
 set port_register_window_ps 25         ;# run 10's earliest port registers were 69 ps before the mean at SS, against 58.8 ps
 set port_register_target_ps 5
 set clock_delay_buffer BUFx2_ASAP7_75t_L
