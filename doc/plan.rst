@@ -107,7 +107,7 @@ spine. The four slices' clock pins sit at their inner corners, next to that root
 clocked from the same trunk. ``clk_reg`` serves only the register port, which sits near the south channel.
 
 The table macros need about 50 ps of hold at every corner (an estimate, because it rests on their typical-only view).
-We meet it with the macros' clock arrival, placing their clock pins on the register tree slightly ahead of the flops
+It is met with the macros' clock arrival, by placing their clock pins on the register tree slightly ahead of the flops
 that drive them, not with long chains of hold buffers. This also adds to the read cycle, because the macro launches
 its data earlier, and takes the same amount from the address paths into the macros, which are short.
 
@@ -245,7 +245,7 @@ so the write port is busy only during the clearing walk, when nothing is admitte
 invariant that the queue never holds more than one entry in operation. ``PUQ_DEPTH`` therefore does not set how many
 back-to-back updates a slice absorbs, as first planned. It acts only through its credit term below, which needs five
 entries for one request a cycle. With ``PUQ_DEPTH`` at 4 the slice takes three requests in four cycles and the
-workload falls to 2.13 Gfps, and at 5 and at 8 it gives 2.44 Gfps. We set it to 5, which brings the slice nearest the
+workload falls to 2.13 Gfps, and at 5 and at 8 it gives 2.44 Gfps. It is set to 5, which brings the slice nearest the
 planned 22,000 cells (22,091 after synthesis, see the run records). Entries beyond the first are never occupied, so a
 mutant inside them cannot be caught by any test.
 
@@ -491,7 +491,7 @@ as four levels (NAND4, NOR3, NAND4, NOR2) and a final AND with the state and sta
 epoch against E and E - 1) is four levels and runs beside the key compare. Timed alone with the LVT SS Liberty at
 minimum sizes and a 5% late derate, the chain takes about 400 ps with 2 fF on every net (about 11 um of wire) and about
 760 ps with 6 fF on every net (about 35 um). This leaves about 465 ps and 100 ps of slack before sizing, which must
-cover the clock tree's OCV and the longer wires between a way's two pairs. We keep the compare in the gap of its pair
+cover the clock tree's OCV and the longer wires between a way's two pairs. The compare stays in the gap of its pair
 and move nothing else into this cycle.
 
 Port budgets
@@ -623,7 +623,7 @@ The pins and the horizontal header wiring set the spine's height, and its area i
   and M6 (64 nm) an end holds 18.2 pins per um, so the pins alone need 42.6 um, about 45 um with the corners kept
   clear. A 60 um end is then 71% full.
 - The requests run west of the centre (4 x 165 wires, about 735 with the rule-write bus) and the results east of it
-  (4 x 156, about 625). We size for up to 880 a side. On half of the M4 and M6 tracks (18.2 a um, the rest left for
+  (4 x 156, about 625). The spine is sized for up to 880 a side. On half of the M4 and M6 tracks (18.2 a um, the rest left for
   local routing) 880 wires need 48 um, and in a 60 um spine they take 40% of those tracks.
 - The top's own logic (see below) has about 9,000 scan flops (0.36 um2 each) and 16,000 to 22,000 other cells (about
   0.09 um2 each), 4,700 to 5,300 um2 before the tree and repair and 5,400 to 6,100 um2 after about 15% growth. With the
@@ -678,7 +678,7 @@ tree, scan reordering and hold repair added 13% to the scanned cell area.
 Outline after the first full pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We derive the slice's core height once more from the routed area at 52%, keeping the macro row's width. The routed
+The slice's core height is derived once more from the routed area at 52%, keeping the macro row's width. The routed
 area is set in ``flow/fpr_slice/setup.tcl`` (``routed_area_um2``).
 
 .. list-table::

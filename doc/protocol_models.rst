@@ -2,7 +2,7 @@ Protocol models
 ===============
 
 The slice reads its fragment table, its pending-update queue and its park queues early in the pipeline and writes them
-later. We check their ordering rules in two Murphi models, which rumur turns into C verifiers. Both run at the smallest
+later. Their ordering rules are checked in two Murphi models, which rumur turns into C verifiers. Both run at the smallest
 size at which requests collide: one set, two ways, three datagrams and two park slots.
 
 - ``model/fpr_messages.m`` decides one request at a time, as the decision table in Interface (section Fragment table)
@@ -69,7 +69,7 @@ The pipeline model adds these checks.
   ``res_ready`` is low.
 - A drain reads only a slot that holds a descriptor, in the macro or in the park-write buffer.
 
-We saw every property fail once on a deliberately broken copy of its model. The faults and the errors they gave:
+Every property was seen to fail once on a deliberately broken copy of its model. The faults and the errors they gave:
 
 .. list-table::
    :header-rows: 1
@@ -124,7 +124,7 @@ two jobs.
 Sizes and reductions
 --------------------
 
-We chose these reductions so that both models finish well inside five minutes. None of them changes what a check sees.
+These reductions were chosen so that both models finish well inside five minutes. None of them changes what a check sees.
 
 - The epoch is held as each entry's age, ``(E - e) mod 16``, and a step ages every copy of every entry at once. Every
   rule reads only whether the age is 0, 1, or 2 or more. The model asserts that no entry is stepped past two, so the

@@ -4,7 +4,7 @@ Closure runs
 Slice, run 9
 ------------
 
-Run 5 routed the slice at 55.1% on the freeze outline. We had put most of the growth down to hold cells that a
+Run 5 routed the slice at 55.1% on the freeze outline. Most of the growth had been put down to hold cells that a
 306 ps spread between gated and free clock branches called for, and run 9 first added the top's balancing of gated
 branches to the slice's tree. It added no delay buffer, since the tree builder had already held the 29 gated groups
 within 15 ps of the registers' median:

@@ -15,7 +15,7 @@ name with its buffer.
 Trial on the slice
 ------------------
 
-We ran ``make slice-eco`` on run 5's routed slice in a copy of the repository, with ``route_threads`` at 4 and
+``make slice-eco`` ran on run 5's routed slice in a copy of the repository, with ``route_threads`` at 4 and
 ``eco_hold_margin_ps`` at 10 ps (the route stage's own margin) in place of the committed 8 threads and 5 ps. At 5 ps the
 repair has a single endpoint to mend (``epoch[1]`` SI at -1.6 ps), and at 10 ps it has 82, an ECO of the usual size.
 
@@ -62,7 +62,7 @@ route took 26 minutes.
 The three flops sit on nets that the ECO did not touch, and no new cell shares their run of abutting cells (the
 nearest is two rows away). An earlier version of the stage, which inserted 82 buffers, stopped on the same three
 pins, so they belong to the routed database rather than to the change. The router's pin access reported
-``#stdCellPinNoAp = 0`` in every round, so the stop comes from the routing passes. We did not find the cause, and
+``#stdCellPinNoAp = 0`` in every round, so the stop comes from the routing passes. The cause was not found, and
 releasing those nets served.
 
 Another earlier version restarted the router in the same session after each stop. Its counts rose with every start
@@ -109,7 +109,7 @@ the typical-only macros, which makes the macro paths estimates).
 
 The repair aimed at 10 ps with the changed nets timed on their global routes, and extraction reads 8.0 ps at worst.
 
-We took the ECO database through ``make slice-final`` (42 s) and ran nine of sign-off's checks on it
+The ECO database went through ``make slice-final`` (42 s), and nine of sign-off's checks ran on it
 (``signoff run signoff/fpr_slice.toml -j 4 --only placement,routing,antenna,parasitics,slack,electrical,clocks,equiv,drc,lvs``,
 SIGNOFF PARTIAL). Placement, routing, parasitics, slack, electrical, clocks, equivalence, DRC (on 36 of 143
 windows) and LVS passed, with setup slack +28.4 ps and hold slack +8.0 ps, against +29.2 ps and +2.6 ps in run 5's
@@ -121,7 +121,7 @@ keep-outs and spacings on M2 and M3, on the routed database, on the ECO database
 Trial on the top
 ----------------
 
-The top's detailed route is too slow to trial whole here, so we ran ``eco.tcl`` on run 7's routed top as far as
+The top's detailed route is too slow to trial whole here, so ``eco.tcl`` ran on run 7's routed top as far as
 ``5_eco_global.odb``, with the committed settings on four threads. It took 13 minutes.
 
 - Hold went from -22.1 ps to +5.0 ps with 413 hold buffers.
@@ -161,7 +161,7 @@ its 200,820 standard-cell pins, but the router's markers gather on those cells. 
      - 319
      - 244
 
-We took the delay cells out of hold repair at the top (``hold_cells`` in ``flow/fpr_top/setup.tcl`` is gone), so both
+The delay cells are out of hold repair at the top (``hold_cells`` in ``flow/fpr_top/setup.tcl`` is gone), so both
 levels repair hold with buffers. Run 6's tree needed 7,576 hold cells at the top, and buffers give less delay for
 each cell, so the next top run will place more of them in a core that is 88.5% full.
 

@@ -28,7 +28,7 @@ entry. Its depth acts only through the credit, which must cover the four stages 
      - 2.440
      - 2.447
 
-We set ``PUQ_DEPTH`` to 5, the smallest depth that meets the goal and the one nearest the planned 22,000 cells.
+``PUQ_DEPTH`` is set to 5, the smallest depth that meets the goal and the one nearest the planned 22,000 cells.
 
 The crossbars were measured with the slice at its then default depth of 8, which gives the same throughput as 5:
 

@@ -65,7 +65,7 @@ on how far that line lay from a bump row of the net (35 um for VDD at the south 
 ones). Inside the slice, the current is drawn over the whole height by its M5 and M6 straps and rails.
 
 The views stage now writes each supply pin strap of the abstract in pieces of about 10 um (10 pieces of 10.75 um, the
-same metal). We repeated the sign-off's IR script for run 10 on the floorplan database of run 10 and on one built
+same metal). The sign-off's IR script was repeated for run 10 on the floorplan database of run 10 and on one built
 with the new abstract, both with run 10's instance powers and bump points:
 
 .. list-table::

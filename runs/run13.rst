@@ -11,7 +11,7 @@ Causes found on run 12's databases
 Clock levels
 ~~~~~~~~~~~~
 
-The slice's registers were 11 to 24 ps late against the top's at SS. We timed the routed slice of run 12 alone with
+The slice's registers were 11 to 24 ps late against the top's at SS. The routed slice of run 12 was timed alone with
 its extracted parasitics and a given edge at its clock pin:
 
 .. list-table::
@@ -60,7 +60,7 @@ resistance does the rest. The same pins read 239 to 248 ps on the final global r
 detailed routing, so routing added up to 39%, while repair kept a margin of 20% (256 ps). Vt and size swaps of the
 driver alone do not clear it (BUFx6f in SLVT 336.3 ps, BUFx12f 320.8 ps).
 
-We tried two margins from run 12's floorplan, each with the new slice pin drivers, up to the final global routes:
+Two margins were tried from run 12's floorplan, each with the new slice pin drivers, up to the final global routes:
 
 .. list-table::
    :header-rows: 1

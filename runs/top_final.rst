@@ -50,7 +50,7 @@ and the first ingress stages at 70 to 80% of the area, against a placement densi
 below the rule tables (x 10 to 22 um, y 107.5 to 116.7 um), where the markers lie. The markers name the ingress
 header ports and their buffers' nets (``ing3_hdr[1]`` alone in 21).
 
-We tried to clear such markers on the routed database with an ECO stage that routes again every net at a marker
+An ECO stage was tried to clear such markers on the routed database, one that routes again every net at a marker
 and every net at the cells beside it. On the routed slice, which had no markers, two planted markers released
 151 nets, and the incremental detailed route ended its first pass with 853 markers. The stage was not added to
 the flow.

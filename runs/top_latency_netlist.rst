@@ -15,7 +15,7 @@ and passes only when both runs end in BENCH PASS with a latency figure within 10
 Result
 ------
 
-We ran top run 10 with slice run 9, with the netlists copied from those runs into the build folder::
+Top run 10 was run with slice run 9, with the netlists copied from those runs into the build folder::
 
    make latency-netlist LATENCY_RUN="top run 10 with slice run 9"
 

@@ -94,4 +94,4 @@ Run 11 draws 0.38 mW more at full load, mostly in combinational cells (+0.29 mW)
 (+0.12 mW). The macros read 165.480 mW on both runs, because their activity and views do not depend on the top's
 layout. On slice run 11 the slice alone reads 0.241 / 7.411 mW (3.25%) against the 0.239 / 7.420 mW (3.22%)
 printed before. Both ratios stay well inside 15%. The design total in the six-digit report is 0.015 mW below the
-sum of its groups on both runs, which we have not traced.
+sum of its groups on both runs, which has not been traced.
