@@ -176,6 +176,29 @@ proc repair_hold_paths {margin_ps} {
   unset_case_analysis [get_ports $test_controls]
   repair_timing -hold -hold_margin $shift_margin_ps -max_buffer_percent $hold_buffer_percent
 
+  # SCAN HOPS
+  # A level may hold the scan inputs to a wider margin than the other endpoints. A scan hop from one
+  # gated clock group into another has no logic to absorb the groups' movement under detailed routing:
+  # top run 14 read two of them at -3.6 ps after detailed routing with 15 ps at global route, and its ECO
+  # did not route the two hold buffers that they then took.
+  if {[info exists ::scan_input_hold_margin_ps] && $::scan_input_hold_margin_ps > $shift_margin_ps} {
+    set scan_inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match SDF* [[$inst getMaster] getName]]} {
+        dict set scan_inputs [$inst getName]/SI 1
+      }
+    }
+    set others [all_outputs]
+    foreach pin [all_registers -data_pins] {
+      if {![dict exists $scan_inputs [get_full_name $pin]]} {
+        lappend others $pin
+      }
+    }
+    set_false_path -hold -to $others
+    repair_timing -hold -hold_margin $::scan_input_hold_margin_ps -max_buffer_percent $hold_buffer_percent
+    unset_path_exceptions -hold -to $others
+  }
+
   # INPUT PORTS
   # A level may hold the paths from its input ports to a wider margin. Sign-off counts their budgets
   # from each corner's own mean clock arrival and read them 9 ps worse than this multi-corner session
