@@ -528,6 +528,50 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      - 9,291
      - 87.1%
+   * - 14
+     - slice
+     - 3c0c506, clean checkout at 73096e9 and d74c9e4 (``make signoff``), rebuilt from the tree stage's new order
+     - sign-off ``--release`` on the final database (SIGNOFF FAIL, mutants only)
+     - +45.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,888
+     - 52.00%
+   * - 14
+     - top
+     - 3c0c506, flow at d74c9e4: port registers balanced after the scan reorder, slices aimed 14 ps early
+     - global route and repair
+     - +26.9
+     - 0
+     -
+     - 0 after 2 extra iterations
+     -
+     - 9,472
+     - 87.2%
+   * - 14
+     - top
+     - 3c0c506
+     - detailed route (8 passes), extracted; the ECO's incremental route stopped twice on DRT-1231 and was still running at the submission
+     - +32.3
+     - 0
+     - -3.6
+     - 0
+     - 0 markers
+     - 9,472
+     - 87.2%
+   * - 14
+     - top
+     - 3c0c506
+     - trial: the routed database taken as the ECO's output by hand, final stage, ``signoff run --only clocks,slack`` (SIGNOFF FAIL: hold at 2 scan inputs; clocks pass but for its pending row)
+     - +32.3
+     - 0
+     - -3.6
+     - 0
+     - 0
+     - 9,472
+     - 87.2%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -556,6 +600,7 @@ Records
    run11
    run12
    run13
+   run14
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
 the DEF of runs 2 and 3 after placement. ``fpr_slice_run9_final.png`` and ``fpr_top_run10_final.png`` are drawn by

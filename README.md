@@ -21,6 +21,11 @@ SIGNOFF OPEN with 27 checks passed: setup, hold, slew, IR drop, DRC, LVS and rou
 and the slice's mutant score stay open. Of the project's own checks only the clock levels miss, by 2.4 ps at one
 slice at SS. Every open item is listed below with its figure.
 
+Run 14, a second `make signoff` from a clean checkout with the fixes for port skew and clock levels, did not finish:
+the top's ECO stage was still routing two hold buffers when the session's runs were stopped. On a trial copy of its
+routed top before the ECO, port skew (49.5 ps at SS) and the clock levels (-12.1 to -3.8 ps at SS) pass, and hold
+misses by 3.6 ps at two scan inputs ([runs/run14.rst](runs/run14.rst)). The figures below stay run 13's.
+
 ## Targets and results
 
 Figures come from run 13, recorded in [runs/run13.rst](runs/run13.rst) and listed with every other run in
@@ -42,7 +47,7 @@ files of 0b49c44 (see "Release" below). Figures that rest on the typical-only ma
 | SLVT at most 32% of cells | 5.86% over the block, 7.76% slice, 2.53% top | `scripts/slvt_share` on run 13 |
 | static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 1.39%, VSS 1.75%, with each bump modelled as its 30 um pad and the slice's pins in 10 um pieces (estimates) | run 13, sign-off |
 | standard-cell idle power at most 15% of full load | slice 3.25% (0.241 / 7.418 mW), top with its slices 8.29% (4.566 / 55.085 mW); idle over one sweep window at the minimum rate (65,535 cycles), full load over the 10,000-cycle workload window, at TT with extracted parasitics | run 13, `scripts/power_ratio` |
-| clock levels balanced within 15 ps | slices' register means from the top's at SS +17.4, +0.6, +8.3, +12.6 ps, at FF +7.6, -1.0, +4.4, +7.2 ps (one over at SS); not met | run 13, `scripts/clock_levels` |
+| clock levels balanced within 15 ps | slices' register means from the top's at SS +17.4, +0.6, +8.3, +12.6 ps, at FF +7.6, -1.0, +4.4, +7.2 ps (one over at SS); not met. Run 14's routed top before its ECO, a trial: SS -5.2, -7.8, -3.8, -12.1 ps, FF -5.4, -7.4, -3.4, -7.5 ps | run 13, `scripts/clock_levels`; trial on run 14 |
 
 Size: the block synthesizes to 133,206 cells (four slices of 22,082 and the top's 44,878), and sign-off counts
 164,823 placed cells (four slices of 26,213 and the top's 59,971), with 40 macros, against the specification's
@@ -69,14 +74,22 @@ Open, each listed in `signoff/pending` with its figure:
 - Top clocks: port skew 85.7 ps against 58.8 ps at SS (6 of 1,275 port registers, the earliest `csr_req[3]` at
   511.1 ps against a mean of 596.7 ps) and 60.8 ps at TT (2 over); FF passes. The six are the ends of scan chains, the
   first flop behind a `scan_in` pin or the last one ahead of a `scan_out` pin, which sign-off counts as port
-  registers in the functional mode. The tree stage balances its port registers before it reorders the chains, so it
+  registers in the functional mode. The tree stage balanced its port registers before it reordered the chains, so it
   never saw these six, which the reorder made chain ends, and left them 85 to 92 ps early. The tree stage now balances
-  after the reorder (e463715, after the release). A tree built that way on run 13's placement put every port
-  register within -10.3 and +49.9 ps of the mean, against -92.1 to +27.3 ps in run 13. It has not been routed.
+  after the reorder (e463715, after the release). Run 14's routed top, before its unfinished ECO, read 49.5 ps at SS,
+  36.5 at TT and 28.4 at FF in a `--only clocks,slack` run on a trial copy; no whole sign-off run has judged it.
 - Clock levels: `u_slice0`'s registers 17.4 ps after the top's at SS, against 15 ps (the other slices +0.6 to
   +12.6 ps; FF passes). Driving the slices' clock pins with a BUFx12 took the slices' insertion in the top from
   343.8 ps to 331.6 ps at SS (327.1 ps in the view). The rest is routing: the slices' pins moved by -10.9 to +5.3 ps
-  from the tree's estimate to the routed top, and the top's registers by -11.4 ps.
+  from the tree's estimate to the routed top, and the top's registers by -11.4 ps. The slices are now aimed 14 ps
+  ahead of the top's register mean, not 5 (d74c9e4). Run 14's routed top before its ECO passes (-12.1 to -3.8 ps at
+  SS, -7.5 to -3.4 ps at FF, trial copy), with the slices' output ports' hold at FF down to +3.4 ps in flat timing.
+- Top hold and the ECO stage (run 14, not in the pending list, since run 13's sign-off passed hold): two scan hops
+  from `g_ingress[0]` into the steering crossbar read -3.6 ps at FF after detailed routing, with 15 ps held at global
+  route. The ECO's two hold buffers need an incremental detailed route, which goes over the whole top and stopped
+  twice on DRT-1231 at scan-enable pins of nets that it had not touched; its cause was not found. The hold repair now
+  holds scan inputs to 30 ps at the top (d176862, 24 buffers on run 14's tree), so that the ECO should find nothing
+  to repair; not routed.
 - Slice mutants: 24 of 30 caught against 26, after three attempts at better tests; five survivors change no port in
   any reachable state and the sixth only moves cycles whose order the specification leaves free. The top's
   `levels` check stays open on it.
@@ -156,9 +169,12 @@ alone.
 | fpr_slice | SIGNOFF OPEN, 27 passed, mutants open | SIGNOFF FAIL, 27 passed, mutants failed (20 minutes at `-j 3`, beside the top's build) |
 | fpr_top | SIGNOFF OPEN, 27 passed, clocks and levels open | SIGNOFF FAIL, 27 passed, clocks and levels failed (70 minutes at `-j 3`, beside the sign-off run, the own checks and the hand-off) |
 
-Commit e463715, after the release, moves the tree stage's port-register balancing behind the scan reorder, for the port
-skew above. `flow/stages/cts.tcl` is an input of both levels' tree stages, so `make signoff` at that commit
-rebuilds both levels from the tree stage on, and that has not been run. The figures in this README are run 13's.
+Commits after the release: e463715 moves the tree stage's port-register balancing behind the scan reorder, d74c9e4
+aims the slices' clock pins 14 ps ahead of the top's register mean, and d176862 holds the top's scan inputs to a
+30 ps hold margin. Run 14 ran `make signoff` on the first two from a clean clone and did not finish (see "Open"
+above and [runs/run14.rst](runs/run14.rst)). `flow/lib/util.tcl` is an input of both levels' stages from the
+floorplan on, so `make signoff` at the current commit rebuilds both levels from the floorplan. The figures in this
+README are run 13's.
 
 Own checks: scan shift, the four-state run, SLVT share, flat timing, utilization, the power ratio and the latency on
 both final netlists pass, and the clock levels fail (`u_slice0` +17.4 ps at SS). In the clone, where no locked limits
