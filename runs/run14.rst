@@ -136,6 +136,12 @@ ECO and its stamps were not computed. On it:
      - +2.6 (+28.9) / +0.9 (+12.2) ps, pass
      - +32.3 (+42.7) / -3.6 (+3.4) ps, fail on the same two scan hops
 
+The worst hold path is in ``runs/fpr_top_run14_trial_worst_hold.txt``: the capture register's clock arrives 55.6 ps
+after the launch register's at FF (they sit below the clock gates ``_73537_`` and ``_73561_``), and the data has only
+the launch register's clock-to-output and a short wire, with 28.0 ps of reconvergence credit. The picture of this
+database is ``runs/fpr_top_run14_trial.png``, and that of run 14's final slice ``runs/fpr_slice_run14_final.png``,
+both drawn by ``make pictures`` in the trial copy.
+
 The clocks check failed only on its pending row, which a passing check must not have. The ECO's two buffers do not
 touch the clock tree, so the clock figures stand for the ECO's database too, but no whole sign-off run has judged them.
 The slices now sit 3.4 to 12.1 ps early at SS, not late, which cost the slices' output ports hold at FF (+3.4 ps
