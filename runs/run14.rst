@@ -100,9 +100,10 @@ The flow's extraction of the routed top read two hold misses at FF, both scan ho
 went over the whole block, with 302 to 744 markers during its first pass, and stopped with DRT-1231 on a scan-enable
 pin of a net that the ECO had not touched: ``u_return_xbar.u_crossbar.queue_data[889]``'s SE in the first round,
 after 12 minutes, and ``req_data[398]``'s SE in the second, after 18 minutes. Each round began again from the
-incremental global route with those nets' wires destroyed too. The third round passed its first pass with 883
-markers at 03:40 and was still routing when the session's runs were stopped for the submission, so run 14 has no
-final database, no sign-off run of the top and no own checks from ``make signoff``.
+incremental global route with those nets' wires destroyed too. The third round's first two passes left 883 and 866
+markers, at about 22 minutes a pass, against 30,611 and 6,359 in the route stage's first two passes. The run was
+stopped at 04:03 (UTC) as not converging, 4 hours 34 minutes after its start, so run 14 has no final top database, no
+sign-off run of the top and no own checks from ``make signoff``.
 
 Trial on the routed top before the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,7 +125,7 @@ ECO and its stamps were not computed. On it:
      - 43.3 ps
      - 39.3 ps
    * - setup at SS / hold at FF, TT, SS (ps)
-     - +2.6 / +0.9, +8.2 at SS
+     - +2.6 / +0.9, not listed, +8.2
      - +32.3 / -3.6 (2 endpoints), +7.8, +22.5
    * - ``scripts/clock_levels``, slices' register means from the top's at SS (bound 15 ps)
      - +17.4, +0.6, +8.3, +12.6 ps, fail
@@ -143,9 +144,10 @@ database is ``runs/fpr_top_run14_trial.png``, and that of run 14's final slice `
 both drawn by ``make pictures`` in the trial copy.
 
 The clocks check failed only on its pending row, which a passing check must not have. The ECO's two buffers do not
-touch the clock tree, so the clock figures stand for the ECO's database too, but no whole sign-off run has judged them.
-The slices now sit 3.4 to 12.1 ps early at SS, not late, which cost the slices' output ports hold at FF (+3.4 ps
-against +12.2 ps).
+touch the clock tree, so the clock figures are expected to hold for an ECO database too. That is reasoned, not
+measured, and no whole sign-off run has judged them. The slices now sit 3.8 to 12.1 ps early at SS, not late, and
+flat timing's hold at the slices' ports fell to +3.4 ps at FF (+12.2 ps in run 13), which slices that launch earlier
+would explain; the paths were not traced.
 
 After run 14
 ------------
@@ -154,5 +156,6 @@ The hold repair now holds scan inputs to a margin of their own, 30 ps at the top
 (``scan_input_hold_margin_ps``), since a scan hop between two gated groups has no logic to absorb the groups'
 movement under detailed routing, and an ECO at the top costs at least one routing pass over the whole block. On run
 14's tree-stage database, with placement parasitics, the pass added 24 buffers at 20 scan inputs (14 buffers at 13
-at 25 ps). The change is in ``flow/lib/util.tcl``, which both levels' stamps from the floorplan on cover, and has not been routed. The
-ECO's non-convergence on scan-enable pins that it did not touch stays open: its cause was not found.
+at 25 ps), after the other hold passes of that trial had added 312. The change is in ``flow/lib/util.tcl``, which
+both levels' stamps from the floorplan on cover, and has not been routed. The ECO's non-convergence on scan-enable
+pins that it did not touch stays open: its cause was not found.

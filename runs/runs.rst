@@ -553,7 +553,7 @@ synthesized. Hold is reported once the clock tree exists.
    * - 14
      - top
      - 3c0c506
-     - detailed route (8 passes), extracted; the ECO's incremental route stopped twice on DRT-1231 and was still running at the submission
+     - detailed route (8 passes), extracted; the ECO's incremental route stopped twice on DRT-1231, and its third round was stopped as not converging (866 markers after two passes)
      - +32.3
      - 0
      - -3.6

@@ -22,7 +22,7 @@ and the slice's mutant score stay open. Of the project's own checks only the clo
 slice at SS. Every open item is listed below with its figure.
 
 Run 14, a second `make signoff` from a clean checkout with the fixes for port skew and clock levels, did not finish:
-the top's ECO stage was still routing two hold buffers when the session's runs were stopped. On a trial copy of its
+it was stopped in the top's ECO stage, whose incremental route of two hold buffers did not converge. On a trial copy of its
 routed top before the ECO, port skew (49.5 ps at SS) and the clock levels (-12.1 to -3.8 ps at SS) pass, and hold
 misses by 3.6 ps at two scan inputs ([runs/run14.rst](runs/run14.rst)). The figures below stay run 13's.
 
@@ -86,8 +86,9 @@ Open, each listed in `signoff/pending` with its figure:
   SS, -7.5 to -3.4 ps at FF, trial copy), with the slices' output ports' hold at FF down to +3.4 ps in flat timing.
 - Top hold and the ECO stage (run 14, not in the pending list, since run 13's sign-off passed hold): two scan hops
   from `g_ingress[0]` into the steering crossbar read -3.6 ps at FF after detailed routing, with 15 ps held at global
-  route. The ECO's two hold buffers need an incremental detailed route, which goes over the whole top and stopped
-  twice on DRT-1231 at scan-enable pins of nets that it had not touched; its cause was not found. The hold repair now
+  route. The ECO's two hold buffers need an incremental detailed route, which goes over the whole top, stopped
+  twice on DRT-1231 at scan-enable pins of nets that it had not touched, and in its third round left 883 and 866
+  markers after two passes of 22 minutes, when the run was stopped; its cause was not found. The hold repair now
   holds scan inputs to 30 ps at the top (d176862, 24 buffers on run 14's tree), so that the ECO should find nothing
   to repair; not routed.
 - Slice mutants: 24 of 30 caught against 26, after three attempts at better tests; five survivors change no port in
