@@ -105,6 +105,13 @@ markers, at about 22 minutes a pass, against 30,611 and 6,359 in the route stage
 stopped at 04:03 (UTC) as not converging, 4 hours 34 minutes after its start, so run 14 has no final top database, no
 sign-off run of the top and no own checks from ``make signoff``.
 
+The database that each round starts from (``5_eco_global.odb``, after the incremental global route) has 4 signal nets
+without wires out of 62,031, the 4 that the ECO released, and the routed database ``5_route.odb`` has none. The
+first pass's hundreds of markers therefore lie on nets that kept their wires. Two causes fit this and were not
+tested: guides that the incremental global route wrote again for nets whose wires then lie off them, and pin access
+computed again in a new session with the neighbours' wires already in place, which can leave a scan-enable pin of
+an SDFHx1 without an access point once the router rips up its net.
+
 Trial on the routed top before the ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
