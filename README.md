@@ -83,7 +83,7 @@ Open, each listed in `signoff/pending` with its figure:
   343.8 ps to 331.6 ps at SS (327.1 ps in the view). The rest is routing: the slices' pins moved by -10.9 to +5.3 ps
   from the tree's estimate to the routed top, and the top's registers by -11.4 ps. The slices are now aimed 14 ps
   ahead of the top's register mean, not 5 (d74c9e4). Run 14's routed top before its ECO passes (-12.1 to -3.8 ps at
-  SS, -7.5 to -3.4 ps at FF, trial copy), with the slices' output ports' hold at FF down to +3.4 ps in flat timing.
+  SS, -7.5 to -3.4 ps at FF, trial copy), with flat timing's hold at the slices' ports down to +3.4 ps at FF.
 - Top hold and the ECO stage (run 14, not in the pending list, since run 13's sign-off passed hold): two scan hops
   from `g_ingress[0]` into the steering crossbar read -3.6 ps at FF after detailed routing, with 15 ps held at global
   route. The ECO's two hold buffers need an incremental detailed route, which goes over the whole top, stopped
