@@ -181,19 +181,29 @@ proc repair_hold_paths {margin_ps} {
   # gated clock group into another has no logic to absorb the groups' movement under detailed routing:
   # top run 14 read two of them at -3.6 ps after detailed routing with 15 ps at global route, and its ECO
   # did not route the two hold buffers that they then took.
+  # The SI pins are told apart by their library pin's name. The timer escapes the brackets in instance
+  # names and the database does not, so the first version of this pass, which compared full names,
+  # left 11,826 of top run 15's 11,840 scan inputs out with the other endpoints.
   if {[info exists ::scan_input_hold_margin_ps] && $::scan_input_hold_margin_ps > $shift_margin_ps} {
-    set scan_inputs {}
+    set scan_flops 0
     foreach inst [[ord::get_db_block] getInsts] {
       if {[string match SDF* [[$inst getMaster] getName]]} {
-        dict set scan_inputs [$inst getName]/SI 1
+        incr scan_flops
       }
     }
     set others [all_outputs]
+    set timed 0
     foreach pin [all_registers -data_pins] {
-      if {![dict exists $scan_inputs [get_full_name $pin]]} {
+      if {[get_property $pin lib_pin_name] eq "SI"} {
+        incr timed
+      } else {
         lappend others $pin
       }
     }
+    if {$timed != $scan_flops} {
+      error "scan hops: $timed scan inputs kept for the repair, against $scan_flops scan flops"
+    }
+    puts "scan hops: $timed scan inputs held to $::scan_input_hold_margin_ps ps"
     set_false_path -hold -to $others
     repair_timing -hold -hold_margin $::scan_input_hold_margin_ps -max_buffer_percent $hold_buffer_percent
     unset_path_exceptions -hold -to $others
