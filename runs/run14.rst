@@ -163,6 +163,8 @@ The hold repair now holds scan inputs to a margin of their own, 30 ps at the top
 (``scan_input_hold_margin_ps``), since a scan hop between two gated groups has no logic to absorb the groups'
 movement under detailed routing, and an ECO at the top costs at least one routing pass over the whole block. On run
 14's tree-stage database, with placement parasitics, the pass added 24 buffers at 20 scan inputs (14 buffers at 13
-at 25 ps), after the other hold passes of that trial had added 312. The change is in ``flow/lib/util.tcl``, which
+at 25 ps), after the other hold passes of that trial had added 312. Those figures are void: the pass as committed kept
+only the scan inputs of registers whose names have no brackets (14 of the top's 11,840 in run 15), as the record of
+run 15 shows. The change is in ``flow/lib/util.tcl``, which
 both levels' stamps from the floorplan on cover, and has not been routed. The ECO's non-convergence on scan-enable
 pins that it did not touch stays open: its cause was not found.

@@ -83,7 +83,7 @@ set test_controls {scan_en test_mode}
 set setup_margin_ps 25                   ;# run 7 lost 88 ps from global route to sign-off
 set hold_margin_ps 15                   ;# run 11's routed top read -0.4 ps at FF on one endpoint at 10
 set input_hold_margin_ps 35             ;# sign-off read input ports' hold 30 ps under the margin at global route in run 10
-set scan_input_hold_margin_ps 30       ;# top run 14 lost at least 18.6 ps on scan hops between gated groups from global route to detailed routing (-3.6 ps at 2 SI pins at 15); 24 buffers on run 14's tree
+set scan_input_hold_margin_ps 30       ;# top run 14 lost at least 18.6 ps on scan hops between gated groups from global route to detailed routing (-3.6 ps at 2 SI pins at 15); a trial on run 15's placement: 5,020 buffers in the tree stage, no overflow and setup +31.2 ps at global route
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 40              ;# the tree skew between gated and free branches costs hold buffers
 set repair_design_options {-slew_margin 50}   ;# detailed routing took run 12's slews up to 39% over the final global routes, and the second global route takes repaired nets up to 36% over the margin
