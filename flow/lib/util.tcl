@@ -200,6 +200,19 @@ proc repair_hold_paths {margin_ps} {
         lappend others $pin
       }
     }
+    # Clock-gate enables and macro inputs are hold endpoints too: run 15's ECO repaired a clock gate's
+    # enable that held 28.5 ps, since this pass had left it timed at the scan inputs' margin
+    set gated_masters [concat $::macros [expr {[info exists ::hardened_blocks] ? $::hardened_blocks : {}}]]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master] || $master in $gated_masters} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && ![$iterm isClocked]} {
+            lappend others [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+          }
+        }
+      }
+    }
     if {$timed != $scan_flops} {
       error "scan hops: $timed scan inputs kept for the repair, against $scan_flops scan flops"
     }

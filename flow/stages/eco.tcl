@@ -88,6 +88,10 @@ foreach net [$block getNets] {
 if {[info exists eco_input_hold_margin_ps]} {
   set input_hold_margin_ps $eco_input_hold_margin_ps
 }
+# The scan inputs' wider margin is a placement-stage allowance for the movement under detailed routing,
+# which the routed database no longer has ahead of it. Run 15's ECO, with that margin left on, repaired
+# a clock-gate enable at +28.5 ps, and its incremental route of two buffers went over the whole top.
+unset -nocomplain scan_input_hold_margin_ps
 repair_hold_paths $eco_hold_margin_ps
 # Setup is repaired by Vt swaps, sizing and pin swaps only. The moves that add or remove buffers need
 # global routes that reach every pin, and those restored from the guides did not at the top (RSZ-0074).
