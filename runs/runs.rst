@@ -572,6 +572,61 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      - 9,472
      - 87.2%
+   * - 15
+     - slice
+     - 3c0c506, clean checkout at bc50226 (``make signoff``)
+     - sign-off ``--release`` on the final database (SIGNOFF FAIL, mutants only)
+     - +44.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,888
+     - 52.0%
+   * - 15
+     - top
+     - 3c0c506, flow at bc50226: scan-hop hold pass of d176862 (it held 14 scan inputs)
+     - global route and repair
+     - +25.4
+     - 0
+     -
+     - 0 after 2 extra iterations
+     -
+     - 9,422
+     - 87.1%
+   * - 15
+     - top
+     - 3c0c506
+     - detailed route (8 passes), extracted; the ECO repaired a clock-gate enable at +28.5 ps and its incremental route went over the whole top; the run was stopped there
+     - +20.0
+     - 0
+     - +6.1
+     - 0
+     - 0 markers
+     - 9,291
+     - 87.1%
+   * - 15
+     - top
+     - 3c0c506
+     - trial: the routed database taken as the ECO's output by hand, final stage, whole ``signoff run`` (SIGNOFF OPEN, 28 passed, ``levels`` open) and ``make -k own-checks`` (clock levels fail at ``u_slice0``, +20.2 ps)
+     - +20.0
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 9,291
+     - 87.1%
+   * - 15
+     - top
+     - 3c0c506, flow at 7b79b95 (scan-hop pass fixed), on run 15's placement
+     - trial: tree stage and global route only
+     - +31.2
+     - 0
+     -
+     - 0 after 2 extra iterations
+     -
+     - 9,944
+     - 87.8%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -601,6 +656,8 @@ Records
    run12
    run13
    run14
+   run15
+   run15_trials/README
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
 the DEF of runs 2 and 3 after placement. ``fpr_slice_run9_final.png`` and ``fpr_top_run10_final.png`` are drawn by

@@ -21,10 +21,15 @@ SIGNOFF OPEN with 27 checks passed: setup, hold, slew, IR drop, DRC, LVS and rou
 and the slice's mutant score stay open. Of the project's own checks only the clock levels miss, by 2.4 ps at one
 slice at SS. Every open item is listed below with its figure.
 
-Run 14, a second `make signoff` from a clean checkout with the fixes for port skew and clock levels, did not finish:
-it was stopped in the top's ECO stage, whose incremental route of two hold buffers did not converge. On a trial copy of its
-routed top before the ECO, port skew (49.5 ps at SS) and the clock levels (-12.1 to -3.8 ps at SS) pass, and hold
-misses by 3.6 ps at two scan inputs ([runs/run14.rst](runs/run14.rst)). The figures below stay run 13's.
+Runs 14 and 15, two more `make signoff` runs from a clean checkout, did not finish: each was stopped in the top's ECO
+stage, whose incremental route of two hold buffers went over the whole top. In run 15 the routed top already met
+setup (+20.0 ps) and hold (+6.1 ps) before its ECO, and the ECO repaired a clock-gate enable at +28.5 ps only because
+the scan-hop hold pass of d176862 left it at that pass's 30 ps margin; that pass had also held only 14 of the top's
+11,840 scan inputs. Both faults are fixed after the run (7b79b95, 40d3bb6), and neither fix has been routed. On a
+trial copy of run 15's routed top taken past its ECO by hand, a whole sign-off run is SIGNOFF OPEN with 28 checks
+passed and only `levels` open, port skew included (55.4 ps at SS), and of the own checks only the clock levels miss
+(`u_slice0` +20.2 ps at SS) ([runs/run15.rst](runs/run15.rst), picture
+[runs/fpr_top_run15_trial.png](runs/fpr_top_run15_trial.png)). The figures below stay run 13's.
 
 ## Targets and results
 
@@ -47,7 +52,7 @@ files of 0b49c44 (see "Release" below). Figures that rest on the typical-only ma
 | SLVT at most 32% of cells | 5.86% over the block, 7.76% slice, 2.53% top | `scripts/slvt_share` on run 13 |
 | static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 1.39%, VSS 1.75%, with each bump modelled as its 30 um pad and the slice's pins in 10 um pieces (estimates) | run 13, sign-off |
 | standard-cell idle power at most 15% of full load | slice 3.25% (0.241 / 7.418 mW), top with its slices 8.29% (4.566 / 55.085 mW); idle over one sweep window at the minimum rate (65,535 cycles), full load over the 10,000-cycle workload window, at TT with extracted parasitics | run 13, `scripts/power_ratio` |
-| clock levels balanced within 15 ps | slices' register means from the top's at SS +17.4, +0.6, +8.3, +12.6 ps, at FF +7.6, -1.0, +4.4, +7.2 ps (one over at SS); not met. Run 14's routed top before its ECO, a trial: SS -5.2, -7.8, -3.8, -12.1 ps, FF -5.4, -7.4, -3.4, -7.5 ps | run 13, `scripts/clock_levels`; trial on run 14 |
+| clock levels balanced within 15 ps | slices' register means from the top's at SS +17.4, +0.6, +8.3, +12.6 ps, at FF +7.6, -1.0, +4.4, +7.2 ps (one over at SS); not met. Run 15's routed top past its ECO, a trial: SS +20.2, +2.5, -8.7, -2.5 ps, FF +9.0, +0.1, -4.9, -0.9 ps; not met | run 13, `scripts/clock_levels`; trial on run 15 |
 
 Size: the block synthesizes to 133,206 cells (four slices of 22,082 and the top's 44,878), and sign-off counts
 164,823 placed cells (four slices of 26,213 and the top's 59,971), with 40 macros, against the specification's
@@ -71,26 +76,29 @@ FF. Scan shift through 24 and 4 chains, the four-state run, SLVT share, channels
 cycle pass. The hand-off views were written from run 13 and read back.
 
 Open, each listed in `signoff/pending` with its figure:
-- Top clocks: port skew 85.7 ps against 58.8 ps at SS (6 of 1,275 port registers, the earliest `csr_req[3]` at
-  511.1 ps against a mean of 596.7 ps) and 60.8 ps at TT (2 over); FF passes. The six are the ends of scan chains, the
-  first flop behind a `scan_in` pin or the last one ahead of a `scan_out` pin, which sign-off counts as port
-  registers in the functional mode. The tree stage balanced its port registers before it reordered the chains, so it
-  never saw these six, which the reorder made chain ends, and left them 85 to 92 ps early. The tree stage now balances
-  after the reorder (e463715, after the release). Run 14's routed top, before its unfinished ECO, read 49.5 ps at SS,
-  36.5 at TT and 28.4 at FF in a `--only clocks,slack` run on a trial copy; no whole sign-off run has judged it.
-- Clock levels: `u_slice0`'s registers 17.4 ps after the top's at SS, against 15 ps (the other slices +0.6 to
-  +12.6 ps; FF passes). Driving the slices' clock pins with a BUFx12 took the slices' insertion in the top from
-  343.8 ps to 331.6 ps at SS (327.1 ps in the view). The rest is routing: the slices' pins moved by -10.9 to +5.3 ps
-  from the tree's estimate to the routed top, and the top's registers by -11.4 ps. The slices are now aimed 14 ps
-  ahead of the top's register mean, not 5 (d74c9e4). Run 14's routed top before its ECO passes (-12.1 to -3.8 ps at
-  SS, -7.5 to -3.4 ps at FF, trial copy), with flat timing's hold at the slices' ports down to +3.4 ps at FF.
-- Top hold and the ECO stage (run 14, not in the pending list, since run 13's sign-off passed hold): two scan hops
-  from `g_ingress[0]` into the steering crossbar read -3.6 ps at FF after detailed routing, with 15 ps held at global
-  route. The ECO's two hold buffers need an incremental detailed route, which goes over the whole top, stopped
-  twice on DRT-1231 at scan-enable pins of nets that it had not touched, and in its third round left 883 and 866
-  markers after two passes of 22 minutes, when the run was stopped; its cause was not found. The hold repair now
-  holds scan inputs to 30 ps at the top (d176862, 24 buffers on run 14's tree), so that the ECO should find nothing
-  to repair; not routed.
+- Top clocks (not in the pending list since bc50226): run 13 read port skew 85.7 ps against 58.8 ps at SS (6 of 1,275
+  port registers, all scan chain ends that the tree stage's reorder made after its port-register balancing) and
+  60.8 ps at TT. The tree stage now balances after the reorder (e463715). In the whole sign-off run on run 15's
+  trial copy the clocks check passes: port skew 55.4 / 40.5 / 31.9 ps at SS / TT / FF, clock slew 38.8 ps. That copy
+  is no release database, so the item closes only with a run that finishes.
+- Clock levels: `u_slice0`'s registers 17.4 ps after the top's at SS in run 13, and 20.2 ps after in run 15's trial
+  copy, against 15 ps (the other slices +2.5, -8.7 and -2.5 ps; FF passes, +9.0 to -4.9 ps). With the slices aimed
+  14 ps ahead (d74c9e4), run 14's trial passed (-12.1 to -3.8 ps), but run 15's tree put the four slices' pins 11.8 ps
+  apart (317.4, 316.9, 305.6, 306.8 ps in its estimate) although they aim at one target, and routing moved
+  `u_slice0`'s by +5.5 ps. The balancing adds whole delay buffers, which would explain the spread; not traced.
+- The top's ECO stage (not in the pending list, since it is no sign-off check): an ECO that changes a cell at the
+  top needs a detailed route that does not finish in a session. `scripts/route_reload_probe.tcl` shows why: read
+  back into a new session, run 14's routed top, unchanged, carries 833 router markers (the route stage ended with
+  0), its first routing pass repeats the ECO's figures and its DRT-1231 stop on the same scan-enable pin, and the
+  router's first three passes on a routed database route only unwired nets, so those markers wait for the fourth
+  pass. Two remedies (`-no_pin_access`, a shifted first-pass grid) failed; routing the ECO in the route stage's own
+  session is untested. In run 15 the ECO had nothing real to repair (hold +6.1 ps, setup +20.0 ps after
+  extraction): it repaired a clock-gate enable at +28.5 ps against the scan-hop pass's 30 ps margin. With 40d3bb6 the
+  ECO drops that margin and its repair adds no cell on run 15's routed top.
+- The scan-hop hold pass (d176862) compared full pin names, which the timer escapes and the database does not, and
+  held 14 of the top's 11,840 scan inputs to 30 ps; run 14's trial figure of 24 buffers came from it. Fixed in
+  7b79b95, the pass adds 5,020 buffers in the top's tree stage on run 15's placement (no overflow and setup +31.2 ps
+  at global route in a trial); not routed. Run 14's two scan hops at -3.6 ps were in the part that the old pass left out.
 - Slice mutants: 24 of 30 caught against 26, after three attempts at better tests; five survivors change no port in
   any reachable state and the sixth only moves cycles whose order the specification leaves free. The top's
   `levels` check stays open on it.
@@ -171,11 +179,12 @@ alone.
 | fpr_top | SIGNOFF OPEN, 27 passed, clocks and levels open | SIGNOFF FAIL, 27 passed, clocks and levels failed (70 minutes at `-j 3`, beside the sign-off run, the own checks and the hand-off) |
 
 Commits after the release: e463715 moves the tree stage's port-register balancing behind the scan reorder, d74c9e4
-aims the slices' clock pins 14 ps ahead of the top's register mean, and d176862 holds the top's scan inputs to a
-30 ps hold margin. Run 14 ran `make signoff` on the first two from a clean clone and did not finish (see "Open"
-above and [runs/run14.rst](runs/run14.rst)). `flow/lib/util.tcl` is an input of both levels' stages from the
-floorplan on, so `make signoff` at the current commit rebuilds both levels from the floorplan. The figures in this
-README are run 13's.
+aims the slices' clock pins 14 ps ahead of the top's register mean, and d176862 adds a scan-hop hold pass at the
+top. Run 14 ran `make signoff` on the first two, and run 15 on all three (at bc50226), each from a clean clone, and
+neither finished (see "Open" above, [runs/run14.rst](runs/run14.rst) and [runs/run15.rst](runs/run15.rst)). After
+run 15, 7b79b95 and 40d3bb6 fix the scan-hop pass and keep its margin out of the ECO. `flow/lib/util.tcl` is an
+input of both levels' stages from the floorplan on, so `make signoff` at the current commit rebuilds both levels from
+the floorplan. The figures in this README are run 13's.
 
 Own checks: scan shift, the four-state run, SLVT share, flat timing, utilization, the power ratio and the latency on
 both final netlists pass, and the clock levels fail (`u_slice0` +17.4 ps at SS). In the clone, where no locked limits
