@@ -160,9 +160,9 @@ figures without a pass or fail. On run 14's routed top (``5_route.odb``, whose r
   spacing and 22 minimum width. 748 of them name one net as their only source, and they lie between y = 100 and
   180 um. Run 13's sign-off drew its DRC deck on 168 of the top's 840 windows and found the GDS clean there; whether
   these markers are in the GDS was not checked.
-- One detailed-routing pass of the unchanged database (``runs/run15_trials/reload_route.tcl``, 6 threads; the probe's
-  ``PROBE_MODE=route`` does the same) repeats the ECO's first pass of run 14 figure for figure: 302 markers at 20%,
-  370 at 30%, 542 at 50%, 564 at 60%, and DRT-1231 on
+- One detailed-routing pass of the unchanged database (``PROBE_MODE=route`` at 4 threads, and before it
+  ``runs/run15_trials/reload_route.tcl`` at 6) repeats the ECO's first pass of run 14 figure for figure in both
+  sessions: 302 markers at 20%, 370 at 30%, 542 at 50%, 564 at 60%, and DRT-1231 on
   ``u_return_xbar.u_crossbar.queue_data[889]``'s SE pin, the pin on which the ECO's first round stopped. The ECO's
   two hold buffers are therefore not the cause: a routed top read back into a new session carries the markers and the
   stop by itself.

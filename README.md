@@ -135,7 +135,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state check and its failing
 copy, the slice flow through placement with the floorplan and scan checks, the self-tests of the flat-timing,
 clock-level, utilization and hand-off checks, and `signoff run --early` on the placed slice and the synthesized top. On a
-clean clone of 68927f7 with an empty HOME it took 10 minutes 17 s, with nothing beside it.
+clean clone of 3dfda8e with an empty HOME it took 10 minutes 15 s (16 passed), beside one 4-thread routing probe.
 
 Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-views` and `make top-views`,
 `make pictures` (the layout pictures, with `SLICE_RUN` and `TOP_RUN` naming the runs in their legends),
