@@ -111,14 +111,27 @@ $(eval $(call block_rules,fpr_slice,slice))
 $(eval $(call block_rules,fpr_top,top))
 
 # The hand-off and the top take the slice's views from its routed database. Every check runs, and
-# the target fails at the end if any failed.
+# the target fails at the end if any failed. The slice's sign-off runs beside the top's build, and
+# the own checks beside the top's sign-off; each writes its own folder, and the own checks replace
+# the pending list in one step (os.replace), so neither reads the other's half-written file. Their
+# logs are printed when they end.
+SIGNOFF_RUN ?= signoff run
+SIGNOFF_JOBS_SLICE ?= 6
+SIGNOFF_JOBS_TOP ?= 8
 signoff:
-	$(MAKE) slice-final top-final
-	@failed=""; \
-	for level in fpr_slice fpr_top; do \
-	  signoff run signoff/$$level.toml || failed="$$failed signoff-$$level"; \
-	done; \
-	$(MAKE) -k own-checks || failed="$$failed own-checks"; \
+	@mkdir -p $(BUILD)/logs; failed=""; \
+	$(MAKE) slice-final || exit 1; \
+	echo "signoff: fpr_slice sign-off started beside the top's build, log $(BUILD)/logs/signoff_fpr_slice.log"; \
+	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS_SLICE) signoff/fpr_slice.toml > $(BUILD)/logs/signoff_fpr_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) top-final; top=$$?; \
+	wait $$slice || failed="$$failed signoff-fpr_slice"; \
+	cat $(BUILD)/logs/signoff_fpr_slice.log; \
+	if [ $$top -ne 0 ]; then echo "signoff: failed: top-final$$failed"; exit 1; fi; \
+	echo "signoff: own checks started beside the top's sign-off, log $(BUILD)/logs/own_checks.log"; \
+	$(MAKE) -k own-checks > $(BUILD)/logs/own_checks.log 2>&1 & own=$$!; \
+	$(SIGNOFF_RUN) -j $(SIGNOFF_JOBS_TOP) signoff/fpr_top.toml || failed="$$failed signoff-fpr_top"; \
+	wait $$own || failed="$$failed own-checks"; \
+	cat $(BUILD)/logs/own_checks.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 # The project's own checks on the final databases, each filing its miss in signoff/pending
