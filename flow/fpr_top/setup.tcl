@@ -74,7 +74,14 @@ set gate_advance_passes 4              ;# late gated groups move up the tree; ru
 set gate_balance_share 0.5             ;# gated branches are delayed up to the median register's arrival
 set clock_balance_tolerance_ps 15
 set clock_block_tolerance_ps 6
-set clock_block_offset_ps -14           ;# aimed at -5, run 13's routed top read the slices' register means +0.6 to +17.4 ps (mean +9.7) off the top's at SS and -1.0 to +7.6 at FF
+# Slice register target against clk_core's register mean at SS, with the view's insertion delay. Run 13 aimed at -5 and read
+# +0.6 to +17.4 ps routed; run 15 aimed at -14 and, through whole-stage rounding, read +20.2 to -8.7 ps routed. Run 15's slices
+# read 2.7 to 8.9 ps (mean 5.9) later routed, at the top's measured insertion, than at the tree stage's end with the view's
+# insertion, and a trial of the trim on run 15's placement put them 7.0 to 11.4 ps under the top's mean at the stage's end when
+# aimed at -14; -8 puts them near the mean when routed.
+set clock_block_offset_ps -8
+set clock_block_fast_buffer BUFx2_ASAP7_75t_SL  ;# trim: run 15's whole BUFx2 stages (19 to 23 ps) left the slices' registers 23 ps apart at the tree stage's end
+set clock_block_trim_tolerance_ps 3     ;# the trial's swaps moved a slice by 3.3 to 4.2 ps each
 set port_register_window_ps 25         ;# run 10's earliest port registers were 69 ps before the mean at SS, against 58.8 ps
 set port_register_target_ps 5
 set clock_delay_buffer BUFx2_ASAP7_75t_L

@@ -508,6 +508,87 @@ proc balance_block_clocks {clock insertion_ps tolerance_ps delay_master {offset_
   return $added
 }
 
+# The chains of balance_block_clocks are judged on the legalized placement and trimmed there. Run 15's BUFx2
+# stages gave 19 to 23 ps each at SS, so the rounding of whole stages left the slices' registers 11.8 ps
+# apart at the pass's own estimate, and legalization spread each chain's stacked buffers by 2 to 4 um and
+# added 1.2 to 13.2 ps more (u_slice0 +11.3 ps against the top's mean at the tree stage's end, +20.2 ps
+# routed). A block more than tolerance_ps late of its target gets one more delay stage; one more than
+# tolerance_ps early gets one of its delay stages swapped to fast_master, a faster stage of the same
+# footprint, so that the trim moves in steps of a few ps. Each round is measured after legalization.
+proc block_clock_chain {inst} {
+  set stages {}
+  foreach candidate [[ord::get_db_block] getInsts] {
+    if {[string match "[$inst getName]_clock_delay_*" [$candidate getName]]} {
+      lappend stages $candidate
+    }
+  }
+  return $stages
+}
+
+proc trim_block_clocks {clock insertion_ps offset_ps tolerance_ps delay_master fast_master {rounds 8}} {
+  set block [ord::get_db_block]
+  set added 0
+  set swapped 0
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $clock] ne "NULL" &&
+        [[$inst findITerm $clock] getNet] ne "NULL"} {
+      lappend blocks $inst
+    }
+  }
+  if {[llength $blocks] == 0} {
+    error "block clock trim: no hardened block with a clock pin $clock"
+  }
+  for {set round 0} {$round <= $rounds} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set target [expr {[clock_mean_arrival_ps $clock] + $offset_ps}]
+    set changes 0
+    set line [format "block clock trim: round %d, target %.1f ps:" $round $target]
+    foreach inst $blocks {
+      set arrival [arrival_ps [iterm_pin [$inst findITerm $clock]]]
+      set late [expr {$target - $arrival - $insertion_ps}]
+      append line [format " %s %+.1f" [$inst getName] [expr {-$late}]]
+      if {$round == $rounds || abs($late) <= $tolerance_ps} {
+        continue
+      }
+      if {$late > 0} {
+        # One more stage at the chain's head, ahead of the pin driver and the other stages
+        set driver [$block findInst "[$inst getName]_clock_driver"]
+        set chain_input [expr {$driver ne "NULL" ? [$driver findITerm A] : [$inst findITerm $clock]}]
+        lassign [[$inst findITerm $clock] getAvgXY] ok x y
+        set name "[$inst getName]_clock_delay_trim_$round"
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect [$chain_input getNet]
+        set output [new_clock_net $name]
+        [$buffer findITerm Y] connect $output
+        $chain_input disconnect
+        $chain_input connect $output
+        incr added
+        incr changes
+      } else {
+        set slow [lsearch -inline -all -exact -index 1 [lmap stage [block_clock_chain $inst] {
+          list $stage [[$stage getMaster] getName]}] $delay_master]
+        if {[llength $slow] == 0} {
+          append line " (no $delay_master stage left to swap)"
+          continue
+        }
+        replace_cell [[lindex $slow 0 0] getName] $fast_master
+        incr swapped
+        incr changes
+      }
+    }
+    puts $line
+    if {$changes == 0} {
+      break
+    }
+  }
+  puts [format "block clock trim: %d stages added, %d swapped to %s" $added $swapped $fast_master]
+  return [list $added $swapped]
+}
+
 # Registers on port paths: every register that an input port reaches and every register that reaches
 # an output port, as sign-off counts them. Run 11 took only the worst path to each output, so
 # registers such as the return crossbar's head_dest, 116 ps early at the tree, went unseen.

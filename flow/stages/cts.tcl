@@ -33,6 +33,15 @@ if {[info exists port_register_window_ps]} {
   estimate_parasitics -placement
 }
 
+# BLOCK CLOCK TRIM
+# A level with hardened blocks trims their clock chains on the legalized placement, once the port
+# registers' delay buffers have settled the mean that the chains aim at (flow/lib/clock.tcl, trim_block_clocks)
+if {[info exists clock_block_fast_buffer]} {
+  trim_block_clocks $clock_port $slice_insertion $clock_block_offset_ps $clock_block_trim_tolerance_ps \
+    $clock_delay_buffer $clock_block_fast_buffer
+  estimate_parasitics -placement
+}
+
 # TIMING REPAIR
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 repair_hold_paths $hold_margin_ps
