@@ -457,7 +457,8 @@ Vt use
 ------
 
 LVT is the flavour for logic, flops and the clock tree. SLVT is used only where timing repair needs it, up to 32% of
-the cells. The first Vt named to synthesis gives the flops and clock buffers, so LVT is named first.
+the cells, and in the top's trim of the slices' clock chains, where a delay stage swapped to its SLVT flavour moves a
+slice's registers by 3 to 4 ps at SS (flow/lib/clock.tcl, ``trim_block_clocks``). The first Vt named to synthesis gives the flops and clock buffers, so LVT is named first.
 
 Sizes and margins
 -----------------
