@@ -627,6 +627,17 @@ synthesized. Hold is reported once the clock tree exists.
      -
      - 9,944
      - 87.8%
+   * - 16
+     - top
+     - 3c0c506, flow at 789dc07 (the slices' clock trim) with the offset at -14 ps, on run 15's placement
+     - trial: tree stage and global route only; the slices' pins 4.4 ps apart at the tree stage's end (11.8 ps in run 15)
+     - +31.9
+     - 0
+     -
+     - 0 after 3 extra iterations
+     -
+     - 9,935
+     - 87.8%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -658,6 +669,8 @@ Records
    run14
    run15
    run15_trials/README
+   run16
+   run16_trials/README
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
 the DEF of runs 2 and 3 after placement. ``fpr_slice_run9_final.png`` and ``fpr_top_run10_final.png`` are drawn by
