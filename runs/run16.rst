@@ -67,7 +67,16 @@ after 3 extra iterations, and after its repair setup read +31.9 ps (run 15's tri
 Slice, run 16
 -------------
 
-(filled from the run)
+``make signoff`` began at 10:09:51 (UTC). Stage times: synthesis 21 s, placement 1 minute 55 s, the tree 2 minutes
+30 s, the route stage 39 minutes 31 s, the ECO 29 minutes 30 s (74 new or resized cells, 148 nets routed again; its
+second round routed again the nets of one pin without an access point and ended with no marker), the final stage 49 s.
+Its views were written at 11:24, 1 hour 14 minutes after the start.
+
+The slice's ``signoff run -j 6 signoff/fpr_slice.toml`` ran beside the top's build and took 16 minutes: SIGNOFF OPEN
+with 27 checks passed and only the mutant score open (24 of 30 against 26, its pending row). Its ``record`` check
+passed against ``runs/signoff.csv``. The figures equal run 13's and run 15's: setup +44.6 ps at SS and hold +9.7 ps
+at FF (func), utilization 52.00% (51.997%), cell area 3,888.0 um2, 26,213 placed cells, die 14,299.6 um2, IR drop
+0.93% (estimate), DRC and LVS clean.
 
 Top, run 16
 -----------

@@ -638,6 +638,17 @@ synthesized. Hold is reported once the clock tree exists.
      -
      - 9,935
      - 87.8%
+   * - 16
+     - slice
+     - 3c0c506, clean checkout at 789dc07 (``make signoff``)
+     - sign-off on the final database, beside the top's build (SIGNOFF OPEN, mutants only)
+     - +44.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,888
+     - 52.0%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
