@@ -649,6 +649,39 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      - 3,888
      - 52.0%
+   * - 16
+     - top
+     - 3c0c506, flow at 789dc07: the slices' clock trim, the fixed scan-hop pass (5,004 buffers)
+     - global route and repair
+     - +32.9
+     - 0
+     -
+     - 0 after 2 extra iterations
+     -
+     - 9,917
+     - 87.8%
+   * - 16
+     - top
+     - 3c0c506
+     - detailed route (8 passes), extracted; the ECO changed no cell and passed the routed top on
+     - +26.8
+     - 0
+     - +7.4
+     - 0
+     - 0 markers
+     - 9,787
+     - 87.7%
+   * - 16
+     - top
+     - 3c0c506
+     - sign-off on the final database (SIGNOFF FAIL: port skew 61.0 ps at SS at one register, and ``record`` against run 13's figures; ``levels`` open) and the own checks beside it (all pass: scan shift, four-state, SLVT share, flat timing, clock levels, utilization, power ratio, latency)
+     - +26.8
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,787
+     - 87.7%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.

@@ -11,3 +11,5 @@ machine's working copies of the time; run them from a checkout of the commit nam
   (or at PROBE_CORNER), on a tree database with placement parasitics or on a routed one with its SPEF
   (PROBE_STAGE=4_cts or 5_route).
 - ``worst_setup.tcl``: the five worst setup endpoints and the worst path of a tree database at SS.
+- ``late_register.tcl``: the hold path into ``g_ingress[0].u_ingress.out_request[97]`` on the routed top with its
+  SPEF at SS, with both clock paths expanded (run from the clone of 789dc07 after run 16).
