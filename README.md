@@ -20,7 +20,8 @@ and 9 are in [runs/fpr_top_run10_congestion.png](runs/fpr_top_run10_congestion.p
 run is SIGNOFF OPEN on its mutant score alone (24 of 30 against 26, after three attempts at better tests). The top's
 is SIGNOFF FAIL with 26 checks passed: port skew at SS reads 61.0 ps against 58.8 ps at one of 1,279 port registers
 (the head of scan chain 20), its `record` check compared the run with run 13's recorded figures (cell area 9,787.1
-against 9,290.8 um2, setup +26.8 against +2.6 ps), and `levels` stays open on the slice's score; setup, hold, slew,
+against 9,290.8 um2, setup +26.8 against +2.6 ps; `runs/signoff.csv` now holds run 16's, written by `signoff run
+--record` on its databases), and `levels` stays open on the slice's score; setup, hold, slew,
 IR drop, DRC, LVS and routing pass. Every own check passes, the clock levels among them for the first time (the
 slices' register means within 3.2 ps of the top's at SS and 2.4 ps at FF, against 15 ps), after the trim of the
 slices' clock chains (789dc07). The top's ECO stage found nothing to repair and passed the routed top on
