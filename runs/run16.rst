@@ -203,7 +203,7 @@ reorder's chain ends off the tree's latest sinks.
 
 The ``record`` check compares the run with ``runs/signoff.csv``, which held run 13's top figures; the top's cell area
 grew by the 5,004 scan-hop hold buffers. ``signoff run signoff/fpr_top.toml -j 8 --record --out
-build/signoff_record/fpr_top`` on run 16's databases (27 minutes, beside nothing else) then wrote run 16's 21
+build/signoff_record/fpr_top`` on run 16's databases (33 minutes, the first 18 beside the own checks) then wrote run 16's 21
 figures to the file (``N/A record 21 figures were written to runs/signoff.csv, not compared``); that run read the
 same port skew and ended SIGNOFF FAIL on ``clocks`` alone, ``levels`` open.
 
