@@ -69,9 +69,9 @@ in the window. The top meets setup and hold in both modes at every corner, with 
 fanout limits, routes with no router marker, its DRC, LVS and routing checks are clean, its static IR drop is within
 2% on both rails, and its clock slew is within 60 ps. Flat timing across both levels passes in both modes at SS and
 FF, and the clock levels are balanced within 15 ps at SS and FF. Scan shift through 24 and 4 chains, the four-state
-run, SLVT share, channels, utilization, the idle-to-full power ratio, the latency on both final netlists and the table read cycle pass. The top's ECO stage ended by
-itself for the first time since run 13: with hold +7.4 ps and setup +26.8 ps after extraction it changed no cell and
-passed the routed top on. The hand-off views were written from run 13 and read back; none were written from run 16.
+run, SLVT share, channels, utilization, the idle-to-full power ratio, the latency on both final netlists and the
+table read cycle pass. The top's ECO stage ended by itself for the first time since run 13: with hold +7.4 ps and
+setup +26.8 ps after extraction it changed no cell and passed the routed top on. The hand-off views were written from run 13 and read back; none were written from run 16.
 
 Open, each listed in `signoff/pending` with its figure:
 - Top clocks (`fpr_top:clocks`): port skew 61.0 ps against 58.8 ps at SS in run 16, at one of 1,279 port registers,
@@ -88,6 +88,9 @@ Open, each listed in `signoff/pending` with its figure:
   `scripts/route_reload_probe.tcl` shows why: read back into a new session, run 14's routed top, unchanged, carries
   833 router markers (the route stage ended with 0), and the router's first three passes on a routed database route
   only unwired nets. Routing the ECO in the route stage's own session is untested.
+- Not reconciled: on run 16's routed top, sign-off's table of clock sinks gives `clk_core` a mean of 593.7 ps at SS,
+  and `scripts/clock_levels` reads the top's register mean at 633.8 ps. The levels compare like with like, so their
+  offsets stand, but the 40 ps between the two measures was not traced.
 
 ## Layout of the repository
 
