@@ -138,7 +138,7 @@ signoff:
 OWN_CHECKS := scan-shift scan-shift-top slvt-share xcheck flat-timing clock-levels utilization power-ratio \
   latency-netlist
 own-checks: $(OWN_CHECKS)
-.PHONY: own-checks flat-timing clock-levels utilization power-ratio
+.PHONY: own-checks flat-timing clock-levels utilization power-ratio shift-power shift-power-selftest
 flat-timing:
 	scripts/flat_timing --pending signoff/pending
 clock-levels:
@@ -147,6 +147,12 @@ utilization:
 	scripts/utilization --pending signoff/pending
 power-ratio:
 	scripts/power_ratio --pending signoff/pending fpr_slice fpr_top
+
+# Scan-shift power of the final top, a measurement with no limit of its own, which the hand-off's power view takes
+shift-power:
+	scripts/shift_power
+shift-power-selftest:
+	scripts/shift_power --selftest
 
 # PICTURES
 # The titles name the runs that built the databases, e.g. make pictures SLICE_RUN="run 5" TOP_RUN="run 7". A

@@ -93,6 +93,13 @@ $(HANDOFF_WORK)/activity/power_ratio.log: $(HANDOFF_WORK)/sources.stamp scripts/
 	@start=$$(date +%s); scripts/power_ratio --out $(HANDOFF_WORK)/activity fpr_top > $@.tmp 2>&1; \
 	  mv $@.tmp $@; echo "activity $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt; tail -4 $@
 
+$(HANDOFF_WORK)/activity/shift_power.log: $(HANDOFF_WORK)/sources.stamp scripts/shift_power scripts/shift_power_tb.sv \
+  scripts/shift_power_result.py scripts/power_ratio.tcl scripts/power_ratio_window.py
+	@mkdir -p $(@D)
+	@echo "[handoff] shift activity"
+	@start=$$(date +%s); scripts/shift_power --out $(HANDOFF_WORK)/shift > $@.tmp 2>&1; \
+	  mv $@.tmp $@; echo "shift_power $$(( $$(date +%s) - start )) s" >> $(HANDOFF)/times.txt; tail -1 $@
+
 $(HANDOFF_WORK)/%.physical.v: $(HANDOFF)/%.v
 	sed -E '/^ [^ ]+ [^ ]+ +\(\);$$/d' $< > $@
 
@@ -115,10 +122,11 @@ $(HANDOFF)/fpr_top_%.lib: $(HANDOFF_WORK)/fpr_top_%.timing.lib $(HANDOFF_WORK)/f
 
 # POWER VIEW
 $(HANDOFF)/fpr_top.power.csv: $(HANDOFF_WORK)/sources.stamp $(BUILD)/signoff/fpr_top/report.json \
-  $(BUILD)/signoff/fpr_slice/report.json $(HANDOFF_WORK)/activity/power_ratio.log signoff/fpr_top.toml \
-  flow/handoff/power_view.py
+  $(BUILD)/signoff/fpr_slice/report.json $(HANDOFF_WORK)/activity/power_ratio.log \
+  $(HANDOFF_WORK)/activity/shift_power.log signoff/fpr_top.toml flow/handoff/power_view.py
 	python3 flow/handoff/power_view.py --top-report $(BUILD)/signoff/fpr_top/report.json \
 	  --block-report $(BUILD)/signoff/fpr_slice/report.json --ratio-log $(HANDOFF_WORK)/activity/power_ratio.log \
+	  --shift-log $(HANDOFF_WORK)/activity/shift_power.log \
 	  --config signoff/fpr_top.toml --run "$(HANDOFF_RUN)" --power $@.tmp --bumps $(HANDOFF)/fpr_top.bumps.csv
 	mv $@.tmp $@
 $(HANDOFF)/fpr_top.bumps.csv: $(HANDOFF)/fpr_top.power.csv ;

@@ -10,6 +10,8 @@ TOTAL = re.compile(r"^[0-9.]+ mW on the run (\S+), mode (\S+), corner (\S+)$")
 WINDOW = re.compile(r"^(\S+): (idle|full load)\s+(\d+) cycles\s+([0-9.]+) us\s+standard cells\s+([0-9.]+) mW\s+"
                     r"macros\s+([0-9.]+) mW")
 RATIO = re.compile(r"^(\S+): ratio ([0-9.]+)% idle to full load")
+SHIFT = re.compile(r"^SHIFT POWER PASS: \S+ at (\S+), (\d+) shift cycles at (\d+) ns: standard cells ([0-9.]+) mW .*"
+                   r"macros ([0-9.]+) mW")
 
 
 def fail(message):
@@ -33,6 +35,7 @@ def main():
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--block-report", required=True)
     parser.add_argument("--ratio-log", required=True)
+    parser.add_argument("--shift-log", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--run", required=True)
     parser.add_argument("--power", required=True, help="CSV of power and drop figures to write")
@@ -93,7 +96,18 @@ def main():
         rows.append(["block", "macro_power", "func", label, "TT", macros, "mW",
                      source + ", estimate from the typical-only macro views"])
     rows.append(["block", "idle_to_full_ratio", "func", "standard cells", "TT", ratio.group(2), "%", source])
-    rows.append(["block", "power", "shift", "", "", "", "", "not measured"])
+
+    # SCAN SHIFT
+    log = open(arguments.shift_log).read().splitlines()
+    found = SHIFT.match(log[-1]) if log else None
+    if not found:
+        fail(f"{arguments.shift_log} has no passing shift power figures")
+    corner, cycles, period, cells, macros = found.groups()
+    source = f"scripts/shift_power, {arguments.shift_log}, {arguments.run}"
+    label = f"scan shift with random data, {cycles} cycles at {period} ns"
+    rows.append(["block", "standard_cell_power", "shift", label, corner, cells, "mW", source])
+    rows.append(["block", "macro_power", "shift", label, corner, macros, "mW",
+                 source + ", estimate from the typical-only macro views"])
 
     with open(arguments.power, "w", newline="") as target:
         writer = csv.writer(target)
