@@ -1,27 +1,27 @@
 Integration notes
 =================
 
-``fpr_top`` is delivered as one hard block, 272.106 x 295.92 um in top run 13, with four copies of the hardened slice
+``fpr_top`` is delivered as one hard block, 272.106 x 295.92 um in top run 17, with four copies of the hardened slice
 and the four rule-table macros inside it. Headers enter on the west edge and leave on the east edge. The register
 port, the test pins, the clocks and the resets enter on the south edge, in the channel between the two south slices.
 Every port, field and register is specified in :doc:`interface`. These notes cover what chip integration must connect
 and provide, and what the hand-off views contain.
 
-The design is not signed off. Run 13 is one clean rebuild by ``make signoff``. In it the slice's whole sign-off run
-ends SIGNOFF OPEN on its mutant score alone, and the top's ends SIGNOFF OPEN with its port skew and ``levels`` checks
-open. Of the project's own checks only the clock levels miss, and every miss is listed under `Open items`_. The views
-described here were written by ``make handoff`` from top run 13 and slice run 13 (``runs/run13.rst``), and
-``make handoff-check`` read all 24 of them back. Figures that rest on the macros' typical-only views are estimates,
-and are marked so.
+The design is not signed off. Run 17 is one clean rebuild by ``make signoff``. In it the slice's whole sign-off run
+ends SIGNOFF OPEN on its mutant score alone, and the top passes every check item of its own run, with only its
+``levels`` check open on the slice's result. Every one of the project's own checks passes, and the one miss is listed
+under `Open items`_. The views described here were written by ``make handoff`` from top run 17 and slice run 17
+(``runs/run17.rst``), and ``make handoff-check`` read all 24 of them back. Figures that rest on the macros'
+typical-only views are estimates, and are marked so.
 
 Ports
 -----
 
-The pin positions of top run 13 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
+The pin positions of top run 17 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
 the pin centres. Budgets are the time left outside the block and count from the mean clock arrival at the block's
 port registers. The block is timed with a BUFx2 driving each input and 5 fF on each output, and minimum delays are
-0 ps. In the sign-off of top run 13 the inputs meet hold when they change at the clock edge, and the outputs change
-no earlier than that edge (output hold +42.0 ps at FF).
+0 ps. In the sign-off of top run 17 the inputs meet hold when they change at the clock edge, and the outputs change
+no earlier than that edge (output hold +42.3 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +94,9 @@ run whenever either reset is asserted.
 The block's clock tree is built and balanced inside it. The chip delivers each clock to its pin and must place the
 logic that faces the block's ports in step with the block's port registers, which are clocked at the mean
 insertion delay below. The top's figures are the mean, earliest and latest arrival at its own registers from the clock
-pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 13). The
+pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 17). The
 slice's figure is the mean arrival at its registers from its own clock pin, written with its views from its final
-database and extracted parasitics (slice run 13), and comes on top of the top's tree up to the slice's pin.
+database and extracted parasitics (slice run 17), and comes on top of the top's tree up to the slice's pin.
 
 .. list-table::
    :header-rows: 1
@@ -106,25 +106,27 @@ database and extracted parasitics (slice run 13), and comes on top of the top's 
      - TT
      - FF
    * - ``clk_core``, top registers (mean, earliest to latest)
-     - 622.7 ps (517.0 to 685.5)
-     - 463.4 ps (387.5 to 509.1)
-     - 373.4 ps (314.2 to 409.2)
+     - 622.0 ps (516.5 to 661.9)
+     - 463.2 ps (387.4 to 489.8)
+     - 373.5 ps (314.4 to 393.2)
    * - ``clk_reg``, top registers (mean, earliest to latest)
-     - 127.7 ps (116.0 to 134.7)
-     - 94.9 ps (86.8 to 100.4)
-     - 76.5 ps (70.3 to 81.0)
+     - 127.6 ps (116.0 to 135.3)
+     - 94.8 ps (86.8 to 100.9)
+     - 76.2 ps (70.3 to 81.4)
    * - ``clk_core``, slice registers from the slice's pin (mean)
      - 327.1 ps
      - 243.5 ps
      - 195.9 ps
 
-Top run 13's tree aims the slices' registers 5 ps ahead of the mean of the top's ``clk_core`` registers, taking the
-slice's insertion from its views. A BUFx12 drives each slice's ``clk_core`` pin, because the views time the pin with a
-sharp edge (its load is 12.8 fF), and the delay chain stands ahead of it. ``scripts/clock_levels`` on run 13 reads
-the top's registers at 637.0 ps at SS and 380.3 ps at FF, and the slices' registers 0.6 to 17.4 ps later at SS and
-between 1.0 ps earlier and 7.6 ps later at FF. ``u_slice0`` is over the 15 ps bound at SS. In the top the slices'
-registers stand 331.6 ps at SS and 196.8 ps at FF after their clock pin, against the 327.1 ps and 195.9 ps of the
-views. The Liberty views carry the top's side of the slices' offset in their arcs.
+Top run 17's tree aims the slices' registers 8 ps ahead of the mean of the top's ``clk_core`` registers, taking the
+slice's insertion from its views, and trims each slice's delay chain on the legalized placement. A BUFx12 drives each
+slice's ``clk_core`` pin, because the views time the pin with a sharp edge (its load is 12.8 fF), and the delay chain
+stands ahead of it. ``scripts/clock_levels`` on run 17 reads the top's registers at 636.1 ps at SS and 380.4 ps at FF,
+and the slices' registers 0.1 to 4.4 ps earlier at SS and between 3.2 ps earlier and 2.8 ps later at FF, within the
+15 ps bound. In the top the slices' registers stand 331.5 to 331.7 ps at SS and 196.7 to 196.9 ps at FF after their
+clock pin, against the 327.1 ps and 195.9 ps of the views. The Liberty views carry the top's side of the slices'
+offset in their arcs. The script's arrivals carry the environment's 5% late derate, and the insertion figures above
+and sign-off's own do not.
 
 Resets
 ------
@@ -174,7 +176,7 @@ Scan
 ----
 
 The block has 24 full-scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chain lengths and polarities are
-those that ``scripts/scan_shift`` traced and shifted through on top run 13 with slice run 13, every chain returning
+those that ``scripts/scan_shift`` traced and shifted through on top run 17 with slice run 17, every chain returning
 after its length.
 
 .. list-table::
@@ -217,12 +219,12 @@ Power
 -----
 
 The supplies are VDD and VSS. Their pins are the block's M9 straps, 37 for each net, 2.0 um wide and running from
-y = 2.151 to 293.769 um in top run 13. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
+y = 2.151 to 293.769 um in top run 17. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
 x = 4.16 um, and each net repeats every 7.2 um. M8 carries the block's own straps, at the same width and pitch,
 across the slices' M7 supply pins and under the M9 pins.
 
 The block's IR figures assume the chip's flip-chip bumps, one for each rail on a 100 um grid with VSS 50 um right of
-and above VDD, centred on the die. On the die of top run 13 the VDD bumps are centred at x = 11.05, 111.05 and
+and above VDD, centred on the die. On the die of top run 17 the VDD bumps are centred at x = 11.05, 111.05 and
 211.05 um and y = 22.96, 122.96 and 222.96 um, and the VSS bumps at x = 61.05, 161.05 and 261.05 um and y = 72.96,
 172.96 and 272.96 um. Each bump lands on a 30 um square pad, which feeds every M9 strap of its own net under it along
 the pad's height. ``scripts/bump_sources`` writes these feed points (a point every 1.6 um along each strap, 594 for
@@ -233,9 +235,9 @@ elsewhere on the block.
 Static IR drop is within 3% per rail in total. Because the drops of the two levels add, the slice gets 1% (from its
 M7 pins to its cells) and the top 2% (from the bumps to the slices' pins and its own cells). The drop in the package
 and the bumps comes on top. The figures below are from sign-off's IR check in the whole sign-off run of each level
-(top run 13 and slice run 13 at their final databases), which the power view copies. The slice's abstract draws each
+(top run 17 and slice run 17 at their final databases), which the power view copies. The slice's abstract draws each
 supply pin in pieces of about 10 um, so the top's solver spreads a slice's current over its height. The figures rest
-on the macros' typical-only views and are estimates. Their sum, taken from the unrounded reports, is 2.32% for VDD
+on the macros' typical-only views and are estimates. Their sum, taken from the unrounded reports, is 2.31% for VDD
 and 2.57% for VSS against 3%, which is an upper bound, because the two levels' worst points lie apart.
 
 .. list-table::
@@ -246,20 +248,23 @@ and 2.57% for VSS against 3%, which is an upper bound, because the two levels' w
      - VDD
      - VSS
      - worst at
-   * - slice (run 13)
+   * - slice (run 17)
      - 1%
      - 0.93%
      - 0.82%
      - clock leaf buffers at (66.53, 34.29) um (VDD) and (16.96, 34.02) um (VSS), in the slice's coordinates
-   * - top (run 13)
+   * - top (run 17)
      - 2%
-     - 1.39%
-     - 1.75%
-     - ``wire17831`` at (32.18, 168.75) um (VDD) and ``wire6543`` at (104.71, 115.02) um (VSS)
+     - 1.38%
+     - 1.74%
+     - ``macro_clock_leaf_0`` at (32.13, 168.75) um (VDD) and ``wire6543`` at (105.25, 115.02) um (VSS)
 
-The block's power below is taken at TT on the bench's activity by ``scripts/power_ratio``, which ``make handoff``
-ran on the final netlists of top run 13 and slice run 13 with their extracted parasitics. The macros' figures rest on
-their typical-only views and are estimates. Shift-mode power has not been measured.
+The block's power below is taken at TT with extracted parasitics on the final netlists of top run 17 and slice run 17,
+which ``make handoff`` simulated twice. ``scripts/power_ratio`` takes the bench's activity in functional mode, and
+``scripts/shift_power`` shifts random data through all 24 chains at 10 ns on both clocks, with ``scan_en`` and
+``test_mode`` at 1 and the resets inactive, and checks that every chain returns its data after its length. The shift
+figure covers shift cycles only (no capture cycle) and toggle counts from a zero-delay simulation, so it has no glitch
+power. The macros' figures rest on their typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -268,17 +273,17 @@ their typical-only views and are estimates. Shift-mode power has not been measur
      - standard cells
      - macros (estimate)
    * - functional, full load (bench workload, 10,000 cycles)
-     - 55.09 mW
+     - 55.52 mW
      - 165.48 mW
    * - functional, idle (no fragments, sweep at its minimum rate, 65,535 cycles)
-     - 4.57 mW
+     - 4.62 mW
      - 14.32 mW
-   * - scan shift
-     - not measured
-     - not measured
+   * - scan shift (random data, 1,000 cycles at 10 ns)
+     - 16.54 mW
+     - 24.56 mW
 
-The idle-to-full ratio of the standard cells is 8.29% against the specification's 15%, and the slice's own ratio is
-3.25% (0.241 against 7.418 mW, run 13). Sign-off's own power check reads 379.17 mW for the block at TT on the same
+The idle-to-full ratio of the standard cells is 8.32% against the specification's 15%, and the slice's own ratio is
+3.25% (0.241 against 7.418 mW, run 17). Sign-off's own power check reads 379.60 mW for the block at TT on the same
 workload, in which each slice counts with the 83.00 mW of its own sign-off run (75.70 mW of it macros). Both checks
 take the macros' power from their typical-only views, so these figures are estimates too.
 
@@ -305,8 +310,8 @@ reaches its signal pins at the edges on M3 to M6.
 
 Inside the block, the rows start 2.16 um inside the die edge on every side and are cut 1.0 um around every slice and
 rule table, so no standard cell stands closer. The block asks for no keep-out outside its outline, and none was
-analysed. The slices (127.926 x 111.78 um, slice run 13) stand in a 2x2 around a 68.04 um spine, the west and east
-pairs 11.916 um apart (top run 13).
+analysed. The slices (127.926 x 111.78 um, slice run 17) stand in a 2x2 around a 68.04 um spine, the west and east
+pairs 11.916 um apart (top run 17).
 
 .. list-table::
    :header-rows: 1
@@ -344,8 +349,9 @@ Hand-off views
 ``signoff run signoff/LEVEL.toml --only power,ir``), whose figures the power view takes. ``make handoff-check`` reads
 every view back with the tools that an integrator would use and fails on any view that is missing or unreadable.
 Beyond reading them, it compares the pins of the abstract, the Liberty views and the pin table, and the slice and
-macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 13 and
-slice run 13 the views took 1,716 s, 1,199 s of it the bench activity for the power figures.
+macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 17 and
+slice run 17 the views took 1,652 s, 370 s of it the bench activity and 785 s the shift activity for the power
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -384,8 +390,8 @@ slice run 13 the views took 1,716 s, 1,199 s of it the bench activity for the po
      - the routed top without its standard cells and signal wiring, and one CSV row for each pin shape
    * - power view
      - ``fpr_top.power.csv``, ``fpr_top.bumps.csv``
-     - sign-off's power and IR reports, ``scripts/power_ratio`` and the bump points of ``signoff/fpr_top.toml``,
-       each figure with its source and run
+     - sign-off's power and IR reports, ``scripts/power_ratio``, ``scripts/shift_power`` and the bump points of
+       ``signoff/fpr_top.toml``, each figure with its source and run
    * - checksums
      - ``manifest.txt``
      - ``make handoff``, with the runs named
@@ -393,7 +399,7 @@ slice run 13 the views took 1,716 s, 1,199 s of it the bench activity for the po
 The Liberty views carry the block's internal and switching power at the bench workload's full load as internal energy
 on ``clk_core``, half on each edge, so a reader gets it back at the clock's frequency. They also give the block's
 leakage and its supply pins (``pg_pin`` VDD and VSS at the corner's voltage). The figures come from a flat analysis
-of each corner with every slice annotated, on top run 13 and slice run 13, and include the macros' figures from
+of each corner with every slice annotated, on top run 17 and slice run 17, and include the macros' figures from
 their typical-only views, so they are estimates.
 
 .. list-table::
@@ -404,23 +410,22 @@ their typical-only views, so they are estimates.
      - internal and switching power at 850 MHz
      - leakage
    * - SS
-     - 241.1 pJ
-     - 205.0 mW
-     - 7.87 mW
+     - 241.5 pJ
+     - 205.3 mW
+     - 7.88 mW
    * - TT
-     - 253.0 pJ
-     - 215.1 mW
+     - 253.5 pJ
+     - 215.4 mW
      - 5.47 mW
    * - FF
-     - 273.3 pJ
-     - 232.4 mW
+     - 274.0 pJ
+     - 232.9 mW
      - 5.34 mW
 
 Open items
 ----------
 
-The design's misses are listed in ``signoff/pending``, with their causes in ``runs/run13.rst``. The last row is a gap
-in the hand-off views.
+The design's one miss is listed in ``signoff/pending``, with its cause in ``runs/run17.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -428,32 +433,22 @@ in the hand-off views.
    * - item
      - figure
      - from
-   * - port skew on ``clk_core``
-     - 85.7 ps against 58.8 ps at SS (6 of 1,275 port registers, the earliest ``csr_req[3]`` at 511.1 ps against a
-       mean of 596.7 ps) and 60.8 ps at TT (2 over), while FF (46.8 ps) passes. The six are scan chain ends, which the
-       tree stage made after balancing its port registers
-     - top run 13, sign-off
-   * - clock levels
-     - ``u_slice0``'s registers 17.4 ps after the top's at SS against 15 ps, the other slices +0.6 to +12.6 ps (-1.0 to
-       +7.6 ps at FF)
-     - run 13, ``scripts/clock_levels``
    * - slice mutants
-     - 24 of 30 caught against 26, which also holds the top's ``levels`` check open
-     - slice run 13, sign-off
-   * - scan shift power
-     - not measured
-     -
+     - 24 of 30 caught against 26, after three attempts at better tests, which also holds the top's ``levels`` check
+       open
+     - slice run 17, sign-off
 
-Setup and hold pass at the top in run 13, with a setup slack of 2.6 ps at SS (``g_ingress[3]`` ``out_slice[1]`` to
-``req_data[403]``) and a hold slack of 0.9 ps at FF, and flat timing across both levels passes in both modes at SS and
-FF (setup +2.6 ps, hold +0.9 ps). The ECO stage found nothing to repair. Top run 13 was built and timed against the
-views of slice run 13, which were written from the slice's final database with its extracted parasitics.
+Setup and hold pass at the top in run 17, with a setup slack of 12.5 ps at SS (``u_slice2`` to the enable of the
+clock gate ``_73499_``) and a hold slack of 7.4 ps at FF, and flat timing across both levels passes in both modes at SS
+and FF (setup +19.5 ps, hold +7.4 ps). Port skew at the top's 1,279 port registers is 37.3 ps at SS against 58.8 ps.
+The ECO stage found nothing to repair. Top run 17 was built and timed against the views of slice run 17, which were
+written from the slice's final database with its extracted parasitics.
 
-These physical checks pass on run 13:
+These physical checks pass on run 17:
 
 - the top routes with no router marker, and DRC and LVS are clean at both levels (the DRC deck ran on the windows
   that sign-off drew, 168 of the top's 840 and 36 of the slice's 156)
 - static IR drop is within its share at both levels (estimates)
-- no pin is over its slew, capacitance or fanout limit (the worst slew 0.228 ns at SS against 0.32 ns), no port meets
-  logic without a buffer, and the top's clock slew is 43.3 ps at TT against 60 ps
+- no pin is over its slew, capacitance or fanout limit (the worst slew 0.232 ns at SS against 0.32 ns), no port meets
+  logic without a buffer, and the top's clock slew is 41.1 ps at TT against 60 ps
 - the slice's utilization is 52.00% against its window of 51% to 52%

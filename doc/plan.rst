@@ -757,16 +757,12 @@ way that the walk left valid shows as an eviction or a DROP_NO_WAY.
 Open items
 ----------
 
-The slice's figures are measured on its routed database (run 9): setup +45.0 ps at SS and hold +6.1 ps, static
-drop 0.93% against its 1% (an estimate, on the typical-only macro views), 51.95% utilization, 7.8% SLVT cells and
-an idle-to-full ratio of 3.22%. Its mutant score (24 of 30 against 26) is open.
+Run 17 (``runs/run17.rst``) is one clean ``make signoff`` of both levels. The slice's figures, measured on its routed
+database, are setup +44.6 ps at SS and hold +9.7 ps at FF, static drop 0.93% against its 1% (an estimate, on the
+typical-only macro views), 52.00% utilization, 7.76% SLVT cells and an idle-to-full ratio of 3.25%. Its mutant score
+(24 of 30 against 26) is the one open item, after three attempts at better tests.
 
-The top (run 10) routes without markers, with clean DRC and LVS, and its flat timing agrees with the hierarchy at
-the slices' ports. It misses:
-
-- setup by 7.2 ps at 4 endpoints, and hold by up to 20.4 ps at input ports whose registers stand at their pins
-- port skew (69.1 ps against 58.8 ps) and clock slew at one pin (60.6 ps against 60 ps)
-- slew at 24 pins, and a buffer at 16 input ports that drive logic
-- static drop of 2.91% (VDD) and 3.43% (VSS) against the top's 2%, over the slices' supply pins
-
-Their causes are recorded with run 10 (runs, "Closure runs").
+The top passes every check item of its sign-off run: setup +12.5 ps at SS and hold +7.4 ps at FF, port skew 37.3 ps
+against 58.8 ps, clock slew 41.1 ps against 60 ps, static drop 1.38% (VDD) and 1.74% (VSS) against its 2%
+(estimates), no router marker, and clean DRC and LVS. Its ``levels`` check stays open on the slice's mutant score.
+Flat timing passes across both levels, and the slices' register means lie within 4.4 ps of the top's at SS and FF.

@@ -682,6 +682,61 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      - 9,787
      - 87.7%
+   * - 17
+     - top
+     - 3c0c506, flow at fb4fb7b (the long-leaf taps), on run 16's placement
+     - trial: tree stage and global route only; the latest port register 34.0 ps after the clock mean at the tree stage's end (57.0 ps in run 16)
+     - +26.9
+     - 0
+     -
+     - 0 after 2 extra iterations
+     -
+     - 9,942
+     - 87.8%
+   * - 17
+     - slice
+     - 3c0c506, clean checkout at fb4fb7b (``make signoff``), the same as run 16
+     - sign-off on the final database, beside the top's build (SIGNOFF OPEN, mutants only)
+     - +44.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 3,888
+     - 52.0%
+   * - 17
+     - top
+     - 3c0c506, flow at fb4fb7b
+     - detailed route (8 passes), extracted; the ECO changed no cell and passed the routed top on
+     - +12.5
+     - 0
+     - +7.4
+     - 0
+     - 0 markers
+     - 9,812
+     - 87.8%
+   * - 17
+     - top
+     - 3c0c506
+     - sign-off on the final database (SIGNOFF FAIL on the stale pending row ``fpr_top:clocks`` alone, every item passing, port skew 37.3 ps at SS; ``levels`` open) and the own checks beside it (all pass)
+     - +12.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,812
+     - 87.8%
+   * - 17
+     - top
+     - 3c0c506, sign-off at 73ea040 (the stale row removed) on the same databases
+     - sign-off on the final database (SIGNOFF OPEN, 28 passed, ``levels`` open)
+     - +12.5
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 9,812
+     - 87.8%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -715,6 +770,8 @@ Records
    run15_trials/README
    run16
    run16_trials/README
+   run17
+   run17_trials/README
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
 the DEF of runs 2 and 3 after placement. ``fpr_slice_run9_final.png`` and ``fpr_top_run10_final.png`` are drawn by

@@ -6,91 +6,89 @@ per-pipe ingress with a CRC-16 hash and a rule-table read, a 4x4 steering crossb
 (each a 2-way, 512-entry fragment table rebanked onto eight 128x64 two-port macros, a 256-entry park store and a
 sweeper), a 4x4 return crossbar and a register port on its own 100 MHz clock.
 
-<img src="runs/fpr_top_run16_final.png" alt="Routed top of run 16: four slices around the spine, rule tables at its west end" width="450">
+<img src="runs/fpr_top_run17_final.png" alt="Routed top of run 17: four slices around the spine, rule tables at its west end" width="450">
 
-The picture is the routed top of run 16 (272.11 x 295.92 um), with the slices drawn as their abstracts. The colour in
+The picture is the routed top of run 17 (272.11 x 295.92 um), with the slices drawn as their abstracts. The colour in
 the spine and the channels is the standard-cell area per 2.7 um bin, the hatch darkens where the top's signal wiring
-is denser, and the M8 and M9 straps lie over both. The routed slice of run 16 is in
-[runs/fpr_slice_run16_final.png](runs/fpr_slice_run16_final.png), and the global route's congestion maps of runs 10
+is denser, and the M8 and M9 straps lie over both. The routed slice of run 17 is in
+[runs/fpr_slice_run17_final.png](runs/fpr_slice_run17_final.png), and the global route's congestion maps of runs 10
 and 9 are in [runs/fpr_top_run10_congestion.png](runs/fpr_top_run10_congestion.png) and
 [runs/fpr_slice_run9_congestion.png](runs/fpr_slice_run9_congestion.png).
 
-**The design is not signed off.** Run 16 rebuilt both levels with one `make signoff` from a clean clone of
-789dc07, with no change to the clone while it ran, in 4 hours 49 minutes (10:09 to 14:58 UTC). The slice's sign-off
+**The design is not signed off.** Run 17 rebuilt both levels with one `make signoff` from a clean clone of
+fb4fb7b, with no change to the clone while it ran, in 3 hours 31 minutes (15:39 to 19:10 UTC). The slice's sign-off
 run is SIGNOFF OPEN on its mutant score alone (24 of 30 against 26, after three attempts at better tests). The top's
-is SIGNOFF FAIL with 26 checks passed: port skew at SS reads 61.0 ps against 58.8 ps at one of 1,279 port registers
-(the head of scan chain 20), its `record` check compared the run with run 13's recorded figures (cell area 9,787.1
-against 9,290.8 um2, setup +26.8 against +2.6 ps; `runs/signoff.csv` now holds run 16's, written by `signoff run
---record` on its databases), and `levels` stays open on the slice's score; setup, hold, slew,
-IR drop, DRC, LVS and routing pass. Every own check passes, the clock levels among them for the first time (the
-slices' register means within 3.2 ps of the top's at SS and 2.4 ps at FF, against 15 ps), after the trim of the
-slices' clock chains (789dc07). The top's ECO stage found nothing to repair and passed the routed top on
-([runs/run16.rst](runs/run16.rst)). Every open item is listed below with its figure.
+passed every check item, port skew among them for the first time (37.3 ps against 58.8 ps at SS, after the long-leaf
+taps of fb4fb7b), and ended SIGNOFF FAIL only because the pending row of that miss had become stale. With the row
+removed (73ea040), the top's sign-off run on the same databases ended SIGNOFF OPEN, 28 passed, with only `levels` open on the
+slice's result. Every own check passes. The
+top's ECO stage found nothing to repair and passed the routed top on ([runs/run17.rst](runs/run17.rst)). Every open
+item is listed below with its figure.
 
 ## Targets and results
 
-Figures come from run 16, recorded in [runs/run16.rst](runs/run16.rst) and listed with every other run in
-[runs/runs.rst](runs/runs.rst): one `make signoff` from a clean clone of 789dc07. The RTL is frozen at 3c0c506.
+Figures come from run 17, recorded in [runs/run17.rst](runs/run17.rst) and listed with every other run in
+[runs/runs.rst](runs/runs.rst): one `make signoff` from a clean clone of fb4fb7b. The RTL is frozen at 3c0c506.
 Figures that rest on the typical-only macro views are estimates.
 
 | target (the specification's) | result | from |
 |---|---|---|
-| throughput at least 2.38 G fragments/s | 2.417 Gfps | sign-off bench run `workload` (RTL), run 16 |
-| header to PSID at most 10 cycles | 10 cycles on the RTL, on the slice's final netlist, on the top's final netlist with the slices as RTL, and on the top's final netlist with the slice's final netlist in every slice | sign-off bench run `latency` and its gate-level runs, `make latency-netlist`, run 16 |
-| clk_core 1.176 ns at SS with OCV, slice | setup +44.6 ps at SS, hold +9.7 ps at FF, both modes, every corner | run 16, sign-off |
-| clk_core 1.176 ns at SS with OCV, top | setup +26.8 ps at SS, hold +7.4 ps at FF (+19.3 ps at TT, +29.8 ps at SS), both modes, every corner | run 16, sign-off |
-| flat timing across the levels | setup +31.1 ps at SS (+39.2 ps at the slices' ports), hold +7.4 ps at FF (+9.9 ps at the ports), both modes; met | run 16, `scripts/flat_timing` |
-| table read cycle without an added cycle | met: +412.0 ps at SS into `compare_key_match[0]` (estimate) | run 16, [runs/fpr_slice_run16_read_cycle_path.txt](runs/fpr_slice_run16_read_cycle_path.txt) |
-| slice utilization 51% to 52% (routed) | 52.00% | run 16, `scripts/utilization` |
-| outline goals: slice 13,400 to 14,400 um2, top 74,000 to 81,500 um2 | 14,299.6 um2 and 80,521.6 um2 | run 16, sign-off `goals` |
-| channels between slices at most 12 um | 11.916 um | run 16, `scripts/utilization` |
-| SLVT at most 32% of cells | 5.78% over the block, 7.76% slice, 2.59% top | `scripts/slvt_share` on run 16 |
-| static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 1.39%, VSS 1.75%, with each bump modelled as its 30 um pad and the slice's pins in 10 um pieces (estimates) | run 16, sign-off |
-| standard-cell idle power at most 15% of full load | slice 3.25% (0.241 / 7.418 mW), top with its slices 8.30% (4.608 / 55.514 mW); idle over one sweep window at the minimum rate (65,535 cycles), full load over the 10,000-cycle workload window, at TT with extracted parasitics | run 16, `scripts/power_ratio` |
-| clock levels balanced within 15 ps | slices' register means from the top's at SS +1.1, -3.2, -1.1, -0.5 ps, at FF +1.4, -2.0, +2.4, +2.3 ps; met | run 16, `scripts/clock_levels` |
-| port skew at the top's port registers at most 58.8 ps | SS 61.0 ps (1 of 1,279 over, `g_ingress[0].u_ingress.out_request[97]`), TT 44.7 ps, FF 35.1 ps; not met | run 16, sign-off `clocks` |
+| throughput at least 2.38 G fragments/s | 2.417 Gfps | sign-off bench run `workload` (RTL), run 17 |
+| header to PSID at most 10 cycles | 10 cycles on the RTL, on the slice's final netlist, on the top's final netlist with the slices as RTL, and on the top's final netlist with the slice's final netlist in every slice | sign-off bench run `latency` and its gate-level runs, `make latency-netlist`, run 17 |
+| clk_core 1.176 ns at SS with OCV, slice | setup +44.6 ps at SS, hold +9.7 ps at FF, both modes, every corner | run 17, sign-off |
+| clk_core 1.176 ns at SS with OCV, top | setup +12.5 ps at SS, hold +7.4 ps at FF (+17.7 ps at TT, +23.0 ps at SS), both modes, every corner | run 17, sign-off |
+| flat timing across the levels | setup +19.5 ps at SS (+25.0 ps at the slices' ports), hold +7.4 ps at FF (+9.1 ps at the ports), both modes; met | run 17, `scripts/flat_timing` |
+| table read cycle without an added cycle | met: +412.0 ps at SS into `compare_key_match[0]` (estimate) | slice run 16, which run 17 repeated exactly, [runs/fpr_slice_run16_read_cycle_path.txt](runs/fpr_slice_run16_read_cycle_path.txt) |
+| slice utilization 51% to 52% (routed) | 52.00% | run 17, `scripts/utilization` |
+| outline goals: slice 13,400 to 14,400 um2, top 74,000 to 81,500 um2 | 14,299.6 um2 and 80,521.6 um2 | run 17, sign-off `goals` |
+| channels between slices at most 12 um | 11.916 um | run 17, `scripts/utilization` |
+| SLVT at most 32% of cells | 5.71% over the block, 7.76% slice, 2.40% top | `scripts/slvt_share` on run 17 |
+| static IR drop within 3% (1% slice, 2% top) | slice 0.93%; top VDD 1.38%, VSS 1.74%, with each bump modelled as its 30 um pad and the slice's pins in 10 um pieces (estimates) | run 17, sign-off |
+| standard-cell idle power at most 15% of full load | slice 3.25% (0.241 / 7.418 mW), top with its slices 8.32% (4.619 / 55.518 mW); idle over one sweep window at the minimum rate (65,535 cycles), full load over the 10,000-cycle workload window, at TT with extracted parasitics | run 17, `scripts/power_ratio` |
+| clock levels balanced within 15 ps | slices' register means from the top's at SS -0.1, -4.4, -0.2, -3.7 ps, at FF +0.4, -3.2, +2.8, -0.0 ps; met | run 17, `scripts/clock_levels` |
+| port skew at the top's port registers at most 58.8 ps | SS 37.3 ps, TT 26.3 ps, FF 21.0 ps (0 of 1,279 over); met | run 17, sign-off `clocks` |
 
 Size: the block synthesizes to 133,206 cells (four slices of 22,082 and the top's 44,878), and sign-off counts
-169,688 placed cells (four slices of 26,213 and the top's 64,836), with 40 macros, against the specification's
+169,921 placed cells (four slices of 26,213 and the top's 65,069), with 40 macros, against the specification's
 estimate of about 105,000 cells and 40 macros. The top's own logic is the difference: the crossbars' source buffers
 and the queue depths that the throughput needs put 11,840 flops in it (doc/plan.rst, "Top size"), and the placed
 counts add the clock trees, scan, hold cells and repair.
 
-Clock insertion delay of run 16 (`scripts/clock_levels`): the top's registers 633.8 ps at SS and 378.4 ps at FF, a
-slice's registers 331.5 to 331.7 ps at SS and 196.7 to 196.8 ps at FF from its clock pin.
+Clock insertion delay of run 17 (`scripts/clock_levels`): the top's registers 636.1 ps at SS and 380.4 ps at FF, a
+slice's registers 331.5 to 331.7 ps at SS and 196.7 to 196.9 ps at FF from its clock pin. These figures carry the
+environment's 5% late derate. Sign-off's own sink table leaves it out and reads the top's `clk_core` mean at 595.9 ps.
 
 ## What is closed and what is open
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the design review table, both Murphi
 models, the RTL and its self-checking testbench (twelve runs), coverage (100% of lines and branches, in CI), RTL
 freeze at 3c0c506, and the outline derived again from the routed area (doc/plan.rst, "Outline after the first full
-pass"). In run 16 the slice passes every check of a whole sign-off run except the mutant score, with its utilization
-in the window. The top meets setup and hold in both modes at every corner, with no pin over the slew, capacitance or
-fanout limits, routes with no router marker, its DRC, LVS and routing checks are clean, its static IR drop is within
-2% on both rails, and its clock slew is within 60 ps. Flat timing across both levels passes in both modes at SS and
-FF, and the clock levels are balanced within 15 ps at SS and FF. Scan shift through 24 and 4 chains, the four-state
-run, SLVT share, channels, utilization, the idle-to-full power ratio, the latency on both final netlists and the
-table read cycle pass. The top's ECO stage ended by itself for the first time since run 13: with hold +7.4 ps and
-setup +26.8 ps after extraction it changed no cell and passed the routed top on. The hand-off views were written from run 13 and read back; none were written from run 16.
+pass"). In run 17 the slice passes every check of a whole sign-off run except the mutant score, with its utilization
+in the window. The top passes every check item of its sign-off run: setup and hold in both modes at every corner, port
+skew at every corner, clock slew, no pin over the slew, capacitance or fanout limits, routing with no router marker,
+clean DRC, LVS and routing checks, and static IR drop within 2% on both rails. Flat timing across both levels passes in
+both modes at SS and FF, and the clock levels are balanced within 15 ps at SS and FF. Scan shift through 24 and 4
+chains, the four-state run, SLVT share, channels, utilization, the idle-to-full power ratio, the latency on both final
+netlists and the table read cycle pass. The top's ECO stage changed no cell and passed the routed top on. The hand-off views were written from run 17 and
+read back, now with the scan-shift power measured (`scripts/shift_power`).
 
 Open, each listed in `signoff/pending` with its figure:
-- Top clocks (`fpr_top:clocks`): port skew 61.0 ps against 58.8 ps at SS in run 16, at one of 1,279 port registers,
-  `g_ingress[0].u_ingress.out_request[97]`, the head of scan chain 20 (its SI comes from `scan_in[20]`), at 654.7 ps
-  against sign-off's mean of 593.7 ps (TT and FF pass). It and `out_request[96]` are the tree's only sinks after
-  640 ps (90% lie under 610.1 ps): the tree stage's long-leaf repair split their leaf with two BUFx3 (about 65 ps)
-  before the gated groups were balanced by their means, so they stay late of their group, and the port-register
-  balancing delays only early registers. Run 15's trial read 55.4 ps at the same register, run 13 85.7 ps.
 - Slice mutants: 24 of 30 caught against 26, after three attempts at better tests; five survivors change no port in
   any reachable state and the sixth only moves cycles whose order the specification leaves free. The top's
-  `levels` check stays open on it.
-- The top's ECO stage (not in the pending list, since it is no sign-off check): it passes an unchanged routed top on,
-  but an ECO that changes a cell at the top still needs a detailed route that does not finish in a session.
-  `scripts/route_reload_probe.tcl` shows why: read back into a new session, run 14's routed top, unchanged, carries
-  833 router markers (the route stage ended with 0), and the router's first three passes on a routed database route
-  only unwired nets. Routing the ECO in the route stage's own session is untested.
-- Not reconciled: on run 16's routed top, sign-off's table of clock sinks gives `clk_core` a mean of 593.7 ps at SS,
-  and `scripts/clock_levels` reads the top's register mean at 633.8 ps. The levels compare like with like, so their
-  offsets stand, but the 40 ps between the two measures was not traced.
+  `levels` check stays open on it, so neither level is signed off.
+
+Open, outside the pending list:
+- The top's ECO stage: it passes an unchanged routed top on, but an ECO that changes a cell at the top still needs a
+  detailed route that does not finish in a session. `scripts/route_reload_probe.tcl` shows why: read back into a new
+  session, run 14's routed top, unchanged, carries 833 router markers (the route stage ended with 0), and the router's
+  first three passes on a routed database route only unwired nets. Routing the ECO in the route stage's own session is
+  untested.
+- The top's setup slack is +12.5 ps in run 17 against +26.8 ps in run 16. Run 17 lost 14.4 ps between global route
+  and extraction (run 16: 6.1 ps), and the cause was not traced.
+- Partly reconciled: the clock-level script's top register mean (636.1 ps at SS in run 17) lies about 40 ps over
+  sign-off's sink mean (595.9 ps). On run 16's final top, 30.2 ps of it is the environment's 5% late derate, which the
+  script's arrivals carry and sign-off's table leaves out ([runs/run17.rst](runs/run17.rst)); the remaining 9.8 ps
+  were not traced. The levels compare like with like, so their offsets stand.
 
 ## Layout of the repository
 
@@ -141,12 +139,14 @@ The hand-off views (GDS, LEF, Liberty at SS, TT and FF, both netlists, SPEF at e
 floorplan DEF with a pin table, and the power view) are written into `build/handoff` from the routed databases as
 they stand, which the target never rebuilds, and from both levels' sign-off reports:
 
-    make handoff HANDOFF_RUN="top run 13, slice run 13"
+    make handoff HANDOFF_RUN="top run 17, slice run 17"
     make handoff-check
 
-From top run 13 and slice run 13 the views took 29 minutes, 20 of them in the bench activity for the power
-models, and the read-back passed on all 24 views (clk_core insertion 622.7 ps at SS, 373.4 ps at FF). The
-integration notes (doc/integration.rst) quote this hand-off.
+From top run 17 and slice run 17 the views took 29 minutes 39 s with the read-back, 6 minutes of them in the bench
+activity and 13 in the scan-shift activity for the power view, and the read-back passed on all 24 views (clk_core
+insertion 622.0 ps at SS, 373.5 ps at FF). `make shift-power` runs the scan-shift power measurement alone, and
+`make shift-power-selftest` sees it fail with `scan_en` held low. The integration notes (doc/integration.rst) quote
+this hand-off.
 
 ## Release
 
@@ -177,5 +177,7 @@ aims the slices' clock pins ahead of the top's register mean, d176862 adds a sca
 and 40d3bb6 fix that pass and keep its margin out of the ECO, f589541 runs the slice's sign-off beside the top's build
 and the own checks beside the top's sign-off, and 789dc07 trims the slices' clock chains. Runs 14 and 15 ran `make
 signoff` from clean clones and were stopped in the top's ECO stage ([runs/run14.rst](runs/run14.rst),
-[runs/run15.rst](runs/run15.rst)). Run 16 ran it at 789dc07 and finished; it is no release, since its top fails port
-skew, and the hand-off views stay run 13's. The figures in this README are run 16's.
+[runs/run15.rst](runs/run15.rst)). Run 16 ran it at 789dc07 and finished with the top failing port skew. fb4fb7b taps
+the long-leaf repair's buffer chains up the top's tree, and run 17 ran `make signoff` at fb4fb7b: no item of either
+level fails, and the slice's mutant score keeps both levels open. Run 17 is no release, since it is not signed off;
+its hand-off views are the current ones, and the figures in this README are run 17's.
