@@ -210,6 +210,10 @@ build/signoff_rerun/fpr_top`` then ran on the same databases (19:13 to 19:40, 26
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF OPEN fpr_top (not signed off): 28 passed; open: levels; not applicable: lock, frozen, antenna, rebuilt, faults
 
+A third run, ``signoff run -j 8 signoff/fpr_top.toml --record --out build/signoff_record/fpr_top`` (19:42 to 20:08,
+SIGNOFF OPEN, ``levels`` open), wrote run 17's figures into ``runs/signoff.csv`` (cell area 9,811.5 um2, setup
++12.5 ps, hold +7.4 ps, wire length 556,754 um), which is committed.
+
 So no check of either level fails on run 17's databases. The slice's mutant score, three attempts after it was
 filed, is the one open item, and it holds the top's ``levels`` check open, so neither level is signed off.
 

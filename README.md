@@ -15,15 +15,14 @@ is denser, and the M8 and M9 straps lie over both. The routed slice of run 17 is
 and 9 are in [runs/fpr_top_run10_congestion.png](runs/fpr_top_run10_congestion.png) and
 [runs/fpr_slice_run9_congestion.png](runs/fpr_slice_run9_congestion.png).
 
-**The design is not signed off.** Run 17 rebuilt both levels with one `make signoff` from a clean clone of
-fb4fb7b, with no change to the clone while it ran, in 3 hours 31 minutes (15:39 to 19:10 UTC). The slice's sign-off
-run is SIGNOFF OPEN on its mutant score alone (24 of 30 against 26, after three attempts at better tests). The top's
-passed every check item, port skew among them for the first time (37.3 ps against 58.8 ps at SS, after the long-leaf
-taps of fb4fb7b), and ended SIGNOFF FAIL only because the pending row of that miss had become stale. With the row
-removed (73ea040), the top's sign-off run on the same databases ended SIGNOFF OPEN, 28 passed, with only `levels` open on the
-slice's result. Every own check passes. The
-top's ECO stage found nothing to repair and passed the routed top on ([runs/run17.rst](runs/run17.rst)). Every open
-item is listed below with its figure.
+**The design is not signed off.** Run 17 rebuilt both levels with one `make signoff` from a clean clone of fb4fb7b,
+with no change to the clone while it ran, in 3 hours 31 minutes (15:39 to 19:10 UTC). The slice's sign-off run is
+SIGNOFF OPEN on its mutant score alone (24 of 30 against 26, after three attempts at better tests). The top's passed
+every check item, port skew among them for the first time (37.3 ps against 58.8 ps at SS, after the long-leaf taps of
+fb4fb7b), and ended SIGNOFF FAIL only because the pending row of that miss had become stale. With the row removed
+(73ea040), the top's sign-off run on the same databases ended SIGNOFF OPEN, 28 passed, with only `levels` open on the
+slice's result. Every own check passes. The top's ECO stage found nothing to repair and passed the routed top on
+([runs/run17.rst](runs/run17.rst)). Every open item is listed below with its figure.
 
 ## Targets and results
 
@@ -122,7 +121,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state check and its failing
 copy, the slice flow through placement with the floorplan and scan checks, the self-tests of the flat-timing,
 clock-level, utilization and hand-off checks, and `signoff run --early` on the placed slice and the synthesized top. On a
-clean clone of be90297 with an empty HOME it took 8 minutes 3 s (16 passed), with no other run on the machine.
+clean clone of a72ed7b with an empty HOME it took 8 minutes 20 s (16 passed), beside a sign-off run.
 
 Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-views` and `make top-views`,
 `make pictures` (the layout pictures, with `SLICE_RUN` and `TOP_RUN` naming the runs in their legends),
