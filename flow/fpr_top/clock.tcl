@@ -125,13 +125,53 @@ proc retap_long_leaves {before max_wire_um tolerance_ps} {
   puts [format "long-leaf taps: %d chains, %d moved up the tree" [llength $heads] $moved]
 }
 
+# Each slice's clock pin, taken off the port's net while the tree is built, so that the tree builder
+# neither balances the registers' branch against the slices' insertion delay nor builds a branch for them.
+# Top tree trial L0 (the tree file before this change, on run 17's placement with the slice of trial
+# 18f): the worst setup path's clock ran through five of the tree builder's BUFx12 delay stages
+# (delaybuf_34 to _38, 129.5 ps at SS) below the tree's second level, and the gated groups' target came
+# to 535.2 ps; with the pins off the tree (trial L3) the target was 437.8 ps.
+proc detach_block_clocks {clock} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $clock] ne "NULL" &&
+        [[$inst findITerm $clock] getNet] ne "NULL"} {
+      set iterm [$inst findITerm $clock]
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+  return $detached
+}
+
+# The slices' clock pins back on the port's net, each through a driver at the pin; the long-leaf repair
+# then buffers the port's wire to them, and the slice balance below delays them to the registers
+proc attach_block_clocks {detached driver_master} {
+  foreach item $detached {
+    lassign $item iterm net
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] ok x y
+    set name "[$inst getName]_clock_driver"
+    set driver [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $driver_master] $name]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    [$driver findITerm A] connect $net
+    set output [new_clock_net $name]
+    [$driver findITerm Y] connect $output
+    $iterm connect $output
+  }
+}
+
 # TREE
 # The rule tables' clock pins are left out of the tree and hung on it afterwards ahead of the
 # registers, so that their 50 ps hold is met at every corner without chains of hold buffers
 set macro_clocks [detach_macro_clocks $macros]
+set block_clocks [detach_block_clocks $clock_port]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter_um -balance_levels -repair_clock_nets -dont_use_dummy_load
+estimate_parasitics -placement
+attach_block_clocks $block_clocks $clock_block_driver
 estimate_parasitics -placement
 
 # LONG LEAVES
@@ -174,3 +214,10 @@ balance_block_clocks $clock_port $slice_insertion $clock_block_tolerance_ps $clo
   $clock_block_driver
 
 report_clock_latency -clock $clock_port > $out_dir/reports/4_cts_latency.txt
+set report [open $out_dir/reports/4_cts_groups.txt w]
+puts $report "# gated group: gate, mean register arrival at SS (ps, placement parasitics), registers, the gate's clock net"
+foreach group [gated_groups $clock_port] {
+  lassign $group gate mean count
+  puts $report [format "%s %.1f %d %s" [$gate getName] $mean $count [[[$gate findITerm CLK] getNet] getName]]
+}
+close $report

@@ -71,7 +71,7 @@ set clock_max_wire_um 45                ;# run 10's longest leaf gave 60.6 ps of
 set macro_clock_lead_ps 80             ;# rule table clocks ahead of the registers at SS
 set macro_group_um 4                   ;# one leaf buffer for each rule table
 set macro_leaf_buffer BUFx12_ASAP7_75t_L
-set gate_advance_passes 4              ;# late gated groups move up the tree; run 11 left 13 late after two passes, means up to 746.8 ps against 659.5 ps
+set gate_advance_passes 8              ;# late gated groups move up the tree; run 11 left 13 late after two passes; with the slices off the tree, trial L2 left 19 late gates after four passes (means up to 482.6 ps against 437.8 ps), L3 after eight passes 454.7 ps
 set gate_balance_share 0.5             ;# gated branches are delayed up to the median register's arrival
 set clock_balance_tolerance_ps 15
 set clock_block_tolerance_ps 6
