@@ -518,9 +518,15 @@ proc balance_block_clocks {clock insertion_ps tolerance_ps delay_master {offset_
 # stages gave 19 to 23 ps each at SS, so the rounding of whole stages left the slices' registers 11.8 ps
 # apart at the pass's own estimate, and legalization spread each chain's stacked buffers by 2 to 4 um and
 # added 1.2 to 13.2 ps more (u_slice0 +11.3 ps against the top's mean at the tree stage's end, +20.2 ps
-# routed). A block more than tolerance_ps late of its target gets one more delay stage; one more than
-# tolerance_ps early gets one of its delay stages swapped to fast_master, a faster stage of the same
-# footprint, so that the trim moves in steps of a few ps. Each round is measured after legalization.
+# routed). A block more than tolerance_ps ahead of its target gets one of its fast stages swapped back to
+# delay_master when it is up to half a stage ahead (half_stage_ps), or else one more delay stage; one
+# more than tolerance_ps behind gets one of its delay stages swapped to fast_master, a faster stage of the
+# same footprint, or, with none left and more than half a stage behind, loses a stage, so that the trim
+# moves in steps of a few ps both ways. Each round is measured after legalization, which moves the
+# stacked stages by a few ps a round. Top tree trial L4, with the slices' chains fed from the port's net,
+# ended u_slice3 23.0 ps behind with every stage swapped, when the trim could only add stages and swap
+# them one way (a stage added at 4.3 ps ahead, then no stage left to swap); trial L5, which added a stage
+# at any lead and took one out at any lag, cycled u_slice3 between -8.8 and +10.7 ps.
 proc block_clock_chain {inst} {
   set stages {}
   foreach candidate [[ord::get_db_block] getInsts] {
@@ -531,10 +537,12 @@ proc block_clock_chain {inst} {
   return $stages
 }
 
-proc trim_block_clocks {clock insertion_ps offset_ps tolerance_ps delay_master fast_master {rounds 8}} {
+proc trim_block_clocks {clock insertion_ps offset_ps tolerance_ps delay_master fast_master {rounds 12} {half_stage_ps 8.0}} {
   set block [ord::get_db_block]
   set added 0
   set swapped 0
+  set slowed 0
+  set removed 0
   set blocks {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [$inst findITerm $clock] ne "NULL" &&
@@ -558,7 +566,18 @@ proc trim_block_clocks {clock insertion_ps offset_ps tolerance_ps delay_master f
       if {$round == $rounds || abs($late) <= $tolerance_ps} {
         continue
       }
-      if {$late > 0} {
+      set chain [lmap stage [block_clock_chain $inst] {list $stage [[$stage getMaster] getName]}]
+      set fast [lsearch -inline -all -exact -index 1 $chain $fast_master]
+      if {$late > 0 && $late <= $half_stage_ps} {
+        # A fast stage back to the delay master, a step of a few ps; with none, the block is left
+        if {[llength $fast] == 0} {
+          append line " (left, no $fast_master stage)"
+          continue
+        }
+        replace_cell [[lindex $fast 0 0] getName] $delay_master
+        incr slowed
+        incr changes
+      } elseif {$late > 0} {
         # One more stage at the chain's head, ahead of the pin driver and the other stages
         set driver [$block findInst "[$inst getName]_clock_driver"]
         set chain_input [expr {$driver ne "NULL" ? [$driver findITerm A] : [$inst findITerm $clock]}]
@@ -575,15 +594,31 @@ proc trim_block_clocks {clock insertion_ps offset_ps tolerance_ps delay_master f
         incr added
         incr changes
       } else {
-        set slow [lsearch -inline -all -exact -index 1 [lmap stage [block_clock_chain $inst] {
-          list $stage [[$stage getMaster] getName]}] $delay_master]
-        if {[llength $slow] == 0} {
-          append line " (no $delay_master stage left to swap)"
-          continue
+        set slow [lsearch -inline -all -exact -index 1 $chain $delay_master]
+        if {[llength $slow] > 0} {
+          replace_cell [[lindex $slow 0 0] getName] $fast_master
+          incr swapped
+          incr changes
+        } elseif {-$late > $half_stage_ps && [llength $chain] > 0} {
+          # No stage left to swap and more than half a stage behind: the chain loses its first stage,
+          # whose loads go to its input's net
+          set stage [lindex $chain 0 0]
+          set input [[$stage findITerm A] getNet]
+          set output [[$stage findITerm Y] getNet]
+          foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $stage} {
+              $iterm disconnect
+              $iterm connect $input
+            }
+          }
+          append line " (a stage taken out)"
+          odb::dbInst_destroy $stage
+          odb::dbNet_destroy $output
+          incr removed
+          incr changes
+        } else {
+          append line " (left, no $delay_master stage)"
         }
-        replace_cell [[lindex $slow 0 0] getName] $fast_master
-        incr swapped
-        incr changes
       }
     }
     puts $line
@@ -591,8 +626,9 @@ proc trim_block_clocks {clock insertion_ps offset_ps tolerance_ps delay_master f
       break
     }
   }
-  puts [format "block clock trim: %d stages added, %d swapped to %s" $added $swapped $fast_master]
-  return [list $added $swapped]
+  puts [format "block clock trim: %d stages added, %d swapped to %s, %d swapped back, %d taken out" $added $swapped \
+    $fast_master $slowed $removed]
+  return [list $added $swapped $slowed $removed]
 }
 
 # Registers on port paths: every register that an input port reaches and every register that reaches
