@@ -26,6 +26,10 @@ Scripts
   names the trial folder of its time.
 - ``dr_eco.tcl``: the route stage's file from its detailed route on, started from a global-route database (trial
   18d); it loads ``5_grt``, which ``load_stage`` reads with ideal clocks.
+- ``top_tree_only.tcl``: the top's tree file alone on a placed database, with the registers' and the gated copies'
+  arrivals (top tree attempt 3, trials L0 to L3).
+- ``top_leaf_clones.tcl``: the top's tree built as if ungated with a gate clone on each leaf (trial L1); not part of
+  the flow.
 
 Hold cells of run 17 by class
 -----------------------------
@@ -447,17 +451,74 @@ the whole top with hundreds of markers and did not converge in the time that tho
 (``runs/run14.rst``, ``runs/run15.rst``); here the router that routed the block routed the change, as in the slice's
 trials 18a, 18e and 18f.
 
+Top tree attempt 3: the slices off the tree while it is built
+-------------------------------------------------------------
+
+Run 17's placement of the top (``3_place.odb`` of fb4fb7b) with trial 18f's slice views, 4 threads. L0 to L3 are
+tree-only runs (``top_tree_only.tcl``, about four minutes each); L4 to L6 are the tree stage (``flow/stages/cts.tcl``)
+of the working tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - tree file
+     - at the tree's end (SS, placement parasitics)
+   * - L0
+     - the flow's of 59cafb6 (the slices' clock pins on the tree while it is built)
+     - gated groups aimed at 535.2 ps, means 506.3 to 552.0 ps, registers 534.0 ps; 1,737 clock cells, 392.5 um2
+   * - L1
+     - ``top_leaf_clones.tcl``: the 74 gates of ``clk_core`` taken off the clock, the tree built over all 11,575
+       gated and the free registers, then a clone of each gate on each leaf that holds its registers
+     - the ungated tree reached the registers at 437.0 ps; 2,409 clones over 590 leaves, a median of four registers a
+       copy; after four advance passes the copies' means spread from 403.8 to 776.9 ps (the advance moved copies
+       onto upper tree nets, which then drove up to 164 pins), registers 486.2 ps; 3,464 clock cells. Not taken.
+   * - L2
+     - L0 with the slices' clock pins off the port's net while the tree is built, then back on it through a BUFx12
+       at each pin (as in trials C1 to C5)
+     - the tree builder's registers at 429.1 ps; target 437.8 ps, 19 gates still late after four advance passes,
+       means 421.5 to 498.5 ps, registers 448.2 ps
+   * - L3
+     - L2 with eight advance passes
+     - 13 gates late after the eighth pass; means 416.7 to 465.3 ps, registers 433.4 ps, the slices' pins at 206.3
+       to 207.9 ps; 1,716 clock cells, 386.0 um2
+   * - L4
+     - L3 as the flow (6e967d7), the whole tree stage
+     - 4,533 hold cells (1,522 on scan hops, 6 at scan inputs, 1,481 at inputs, 1,524 functional across groups),
+       setup +30.7 ps, 58,106 instances, cell area 8,756.6 um2, 86.26%. The slices' trim left ``u_slice3`` 23.0 ps
+       and ``u_slice2`` 8.5 ps behind their target with every stage swapped to the fast master
+   * - L5
+     - L4 with a trim that adds a stage at any lead and takes one out at any lag
+     - the trim cycled ``u_slice3`` between -8.8 and +10.7 ps and ended at +10.7 ps
+   * - L6
+     - L5 with half-stage steps (f40edd9): a fast stage swapped back up to 8 ps ahead, a stage taken out only more
+       than 8 ps behind, twelve rounds
+     - trim ended in round 6 at +0.0, +0.9, -3.0 and +7.1 ps (``u_slice3`` left with no slow stage, under half a
+       stage behind); hold cells, setup and area as L4
+
+In L0 the worst setup path's clock ran through five of the tree builder's BUFx12 delay stages (``delaybuf_34`` to
+``_38``, 129.5 ps at SS) below the tree's second level: the tree builder balanced the registers' branch against the
+slices' pins with the views' 217.7 ps of insertion. In L1 the ungated tree alone took 437 ps, with a BUFx12 delay
+stage and two wire buffers (143.8 ps) between the port and the registers' tree's root, for the same reason. With the
+pins off the tree, the tree stage's register mean fell by 100.6 ps (L3 against L0), and the functional hold cells
+across groups rose from 596 (trial 18c) to 1,524 with the wider spread of the groups' means, for 4,533 hold cells
+in all against trial 18c's 4,101 and run 17's 14,529.
+
+The slices' chains now start from the port's net, whose wire buffers the registers' tree shares, and each round of
+the trim legalizes the chain's stacked stages again; one round moved a slice by up to 6 ps with no change of its
+own (L6, ``u_slice3`` from +4.8 to +10.9 ps while a stage was swapped to the fast master). The trim's final error is
+held within half a stage, not within its 3 ps tolerance.
+
 Left for the next attempts
 --------------------------
 
-- The top's register insertion (526.8 ps at SS against the aim of 450 ps): the top's own gated groups now set it.
-  The clones of top tree trials C1 to C5 hung behind the tree builder's long-wire repair buffers as macro sinks; a
-  next attempt would tap late clones from the tree's upper levels, or build the top's tree over the registers as if
-  ungated and put a clone of each gate on each leaf that holds its registers.
+- The top's register insertion: top tree attempt 3 took the slices off the tree while it is built (433.4 ps at the
+  tree stage on run 17's placement, against the aim of 450 ps); the whole run of release 1.1 gives the routed figure.
+  The clones of top tree trials C1 to C5 and L1 did not converge.
 - The slice's insertion (217.7 ps against 200 ps): the root gate still takes 46 ps with the port's long wire at its
   input, and the gates' feed tree three stages.
 - Power (-0.3% in the slice, -2.3% at the top against the aim of -10%): the registers' own clock pins and the clock
   network are most of what is left; the clones could be smaller gates where slew allows (ICGx4 of 16 registers gave
   39.7 ps at the tree stage in T6).
-- No whole run of the flow at 5429cb5, and so no release 1.1: the top's figures above rest on run 17's placement.
+- The slices' trim at the top is held within half a stage (8 ps) by the legalization between its rounds.
 
