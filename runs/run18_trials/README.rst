@@ -509,14 +509,46 @@ the trim legalizes the chain's stacked stages again; one round moved a slice by 
 own (L6, ``u_slice3`` from +4.8 to +10.9 ps while a stage was swapped to the fast master). The trim's final error is
 held within half a stage, not within its 3 ps tolerance.
 
+Slice tree attempt 3: clustering
+--------------------------------
+
+The slice's tree stage of f40edd9 on the placement of release run 18 (``3_place.odb`` of the run's own slice), 3
+threads, against that run's own tree stage (4 threads; its log):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - at the tree's end (SS, placement parasitics)
+   * - run 18's own
+     - clusters of at most 20 registers within 40 um
+     - 153 clones; gated groups aimed at 289.4 ps, means 275.6 to 299.7 ps; 858 hold cells; setup +20.9 ps; 51.83%
+   * - S1
+     - clusters within 60 um
+     - 142 clones; target 290.0 ps, means 279.2 to 303.1 ps; 861 hold cells; setup +15.1 ps; 51.80%
+   * - S2
+     - clusters of at most 30 registers
+     - 120 clones; target 288.6 ps, means 273.8 to 307.8 ps; 877 hold cells; setup +10.5 ps; 51.71%
+
+Neither moved the target by more than 1 ps: the tree builder clusters the clones again and builds the same three
+stages to them (``clkbuf_0_gated_clk``, a second-level BUFx12 with 16 loads, a leaf BUFx8 with four clones), so
+fewer, larger clones do not take a stage out. The worst setup path's clock at the tree stage of run 18 (SS,
+placement parasitics, the SDC's input drive at the port): the port's net 82.1 ps (slew 158.7 ps over its 24.1 fF to
+the root gate at the core's centre and the ungated branch's delay chain), the root gate 35.7 ps, the three stages
+39.0, 52.0 and 49.6 ps, the clone 44.1 ps. The views time the pin with an ideal edge, so moving the root gate to the
+pin would shorten the top's side (a smaller load on its BUFx12) and lengthen the view's figure (the gate would drive
+the long wire); it was not tried. Taking out one of the three stages needs a tree that drives the clones from the
+second level, which the tree builder does not build; it was not tried.
+
 Left for the next attempts
 --------------------------
 
 - The top's register insertion: top tree attempt 3 took the slices off the tree while it is built (433.4 ps at the
   tree stage on run 17's placement, against the aim of 450 ps); the whole run of release 1.1 gives the routed figure.
   The clones of top tree trials C1 to C5 and L1 did not converge.
-- The slice's insertion (217.7 ps against 200 ps): the root gate still takes 46 ps with the port's long wire at its
-  input, and the gates' feed tree three stages.
+- The slice's insertion (217.7 ps against 200 ps in trial 18f): the root gate still takes 46 ps with the port's long
+  wire at its input, and the gates' feed tree three stages, which clustering does not change (slice tree attempt 3).
 - Power (-0.3% in the slice, -2.3% at the top against the aim of -10%): the registers' own clock pins and the clock
   network are most of what is left; the clones could be smaller gates where slew allows (ICGx4 of 16 registers gave
   39.7 ps at the tree stage in T6).
