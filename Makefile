@@ -133,7 +133,7 @@ signoff:
 
 # The project's own checks on the final databases, each filing its miss in signoff/pending
 OWN_CHECKS := scan-shift scan-shift-top slvt-share xcheck flat-timing clock-levels utilization power-ratio \
-  latency-netlist
+  latency-netlist bump-sources-check
 own-checks: $(OWN_CHECKS)
 .PHONY: own-checks flat-timing clock-levels utilization power-ratio shift-power shift-power-selftest
 flat-timing:
@@ -144,6 +144,10 @@ utilization:
 	scripts/utilization --pending signoff/pending
 power-ratio:
 	scripts/power_ratio --pending signoff/pending fpr_slice fpr_top
+# The top's IR feed points in signoff/fpr_top.toml against its floorplan's die and M9 straps
+.PHONY: bump-sources-check
+bump-sources-check:
+	scripts/bump_sources --check --pending signoff/pending $(BUILD)/fpr_top/2_floorplan.odb
 
 # Scan-shift power of the final top, a measurement with no limit of its own, which the hand-off's power view takes
 shift-power:
