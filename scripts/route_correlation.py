@@ -90,6 +90,10 @@ def parse_path(path, lines, start, end):
                 arcs.append(parse_arc(where, fields))
         except ValueError:
             sys.exit(f"route correlation: {where}: cannot read '{line.strip()}'")
+    # A set_max_delay path (the crossings) has no clock network lines; its clocks count as 0
+    if any("max_delay" in lines[number] for number in range(start, end + 1)):
+        numbers.setdefault("launch_clock", 0.0)
+        numbers.setdefault("capture_clock", 0.0)
     for key in ("launch_clock", "capture_clock", "setup", "slack"):
         if key not in numbers:
             sys.exit(f"route correlation: {path}:{start + 1}: the path has no {key.replace('_', ' ')}")
