@@ -27,16 +27,16 @@ fpr_top,bench_reverse_order_fragments_per_cycle,0.657
 fpr_top,bench_throughput_gfps,2.417
 fpr_top,bench_workload_end_ns,14681.8
 fpr_top,bench_workload_start_ns,2921.8
-fpr_top,cell_area_um2,9811.52
-fpr_top,core_area_um2,78086.4
-fpr_top,die_area_um2,80521.6
+fpr_top,cell_area_um2,8827.78
+fpr_top,core_area_um2,76061.9
+fpr_top,die_area_um2,78464.5
 fpr_top,excepted_endpoints,332
 fpr_top,exceptions,15
-fpr_top,hold_slack_ns,0.007355
+fpr_top,hold_slack_ns,0.009816
 fpr_top,max_delays_ns,11.176
 fpr_top,period_ns,1.176
-fpr_top,power_mw,379.603
-fpr_top,setup_slack_ns,0.012492
+fpr_top,power_mw,378.493
+fpr_top,setup_slack_ns,0.015335
 fpr_top,synth_cells,44878
 fpr_top,timed_endpoints,50758
-fpr_top,wire_length_um,556754
+fpr_top,wire_length_um,557152
