@@ -803,6 +803,50 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      - 3,627
      - 51.8%
+   * - 18
+     - slice
+     - 3c0c506, flow at f40edd9 (release 1.1)
+     - detailed route (7 passes), extracted; the ECO in the route stage's session: 5 cells, 10 nets, 0 markers
+     - +31.3
+     - 0
+     - +10.2
+     - 0
+     - 0 markers
+     - 3,627
+     - 51.8%
+   * - 18
+     - slice
+     - 3c0c506
+     - sign-off (SIGNOFF OPEN, 26 passed, mutants and record open); ``--record`` (20 figures written); ``--release`` at 4fa3ce5 (SIGNOFF FAIL, 27 passed, record passed, mutants failed)
+     - +31.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 3,627
+     - 51.8%
+   * - 18
+     - top
+     - 3c0c506, flow at f40edd9 (release 1.1)
+     - detailed route (8 passes), extracted; the ECO in the route stage's session: 57 hold buffers, 114 nets, 0 markers
+     - +19.5
+     - 0
+     - +9.8
+     - 0
+     - 0 markers
+     - 8,956
+     - 86.3%
+   * - 18
+     - top
+     - 3c0c506
+     - sign-off (SIGNOFF FAIL, 26 passed, electrical failed on 5 pins over the slew limit, levels and record open); own checks (clock levels failed, u_slice3 -15.4 ps at SS; the rest pass); ``--record`` (figures written); ``--release`` at 1a9d0b3 (SIGNOFF FAIL, 27 passed, record passed, electrical and levels failed)
+     - +15.3
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 8,828
+     - 86.3%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -838,6 +882,7 @@ Records
    run16_trials/README
    run17
    run17_trials/README
+   run18
    run18_trials/README
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from

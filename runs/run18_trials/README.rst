@@ -541,6 +541,19 @@ pin would shorten the top's side (a smaller load on its BUFx12) and lengthen the
 the long wire); it was not tried. Taking out one of the three stages needs a tree that drives the clones from the
 second level, which the tree builder does not build; it was not tried.
 
+Top tree trial L7: the advance passes held to the long-wire bound
+----------------------------------------------------------------
+
+Run 18's top failed sign-off's slew limit on four clock-gate clock pins (320.6 to 327.4 ps at SS against 320 ps),
+all on ``clknet_1_0_0_clk_core``, a level-1 tree net on which the eight advance passes had put 27 gate and
+delay-buffer inputs (111.8 fF, up to 113 um from its BUFx12). L7 is the tree stage of f40edd9 on run 18's own
+placement and slice views, with the advance passes moving a gate only to a net whose driver stands within the
+long-leaf bound of 45 um (``clock_max_wire_um``), as the long-leaf taps do: 15, 2, 2, 3 and 2 gates moved over five
+passes, then none; the gated groups' means spread from 384.4 to 478.9 ps against the target of 399.2 ps (run 18's
+own tree stage: 384.6 to 431.0 ps); 4,356 hold cells (run 18: 4,849), setup +25.0 ps, 85.97%. A group 80 ps late
+is no fix, so the change was not taken; the late gates need their own wire buffered or the gate itself moved
+towards the upper driver.
+
 Left for the next attempts
 --------------------------
 
