@@ -1,27 +1,28 @@
 Integration notes
 =================
 
-``fpr_top`` is delivered as one hard block, 272.106 x 295.92 um in top run 17, with four copies of the hardened slice
+``fpr_top`` is delivered as one hard block, 272.106 x 288.36 um in top run 18, with four copies of the hardened slice
 and the four rule-table macros inside it. Headers enter on the west edge and leave on the east edge. The register
 port, the test pins, the clocks and the resets enter on the south edge, in the channel between the two south slices.
 Every port, field and register is specified in :doc:`interface`. These notes cover what chip integration must connect
 and provide, and what the hand-off views contain.
 
-The design is not signed off. Run 17 is one clean rebuild by ``make signoff``. In it the slice's whole sign-off run
-ends SIGNOFF OPEN on its mutant score alone, and the top passes every check item of its own run, with only its
-``levels`` check open on the slice's result. Every one of the project's own checks passes, and the one miss is listed
-under `Open items`_. The views described here were written by ``make handoff`` from top run 17 and slice run 17
-(``runs/run17.rst``), and ``make handoff-check`` read all 24 of them back. Figures that rest on the macros'
+The design is not signed off. Run 18 (release 1.1) is one clean rebuild by ``make signoff``. In it the slice's
+sign-off runs fail or stay open on its mutant score alone. The top passes every check but ``electrical``, on which
+five pins stand over the slew limit at SS, with its ``levels`` check open on the slice's result. Every one of the
+project's own checks passes but the clock levels, where one slice's registers stand 15.4 ps ahead of the top's
+against 15 ps. The misses are listed under `Open items`_. The views described here were written by ``make handoff``
+from top run 18 and slice run 18 (``runs/run18.rst``), and ``make handoff-check`` read all 24 of them back. Figures that rest on the macros'
 typical-only views are estimates, and are marked so.
 
 Ports
 -----
 
-The pin positions of top run 17 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
+The pin positions of top run 18 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
 the pin centres. Budgets are the time left outside the block and count from the mean clock arrival at the block's
 port registers. The block is timed with a BUFx2 driving each input and 5 fF on each output, and minimum delays are
-0 ps. In the sign-off of top run 17 the inputs meet hold when they change at the clock edge, and the outputs change
-no earlier than that edge (output hold +42.3 ps at FF).
+0 ps. In the sign-off of top run 18 the inputs meet hold when they change at the clock edge, and the outputs change
+no earlier than that edge (output hold +39.5 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -35,19 +36,19 @@ no earlier than that edge (output hold +42.3 ps at FF).
    * - ingress, pipe P = 0 to 3
      - ``ingP_valid``, ``ingP_hdr[191:0]`` in, ``ingP_ready`` out
      - 776
-     - west, y 114.0 to 182.0 um, M4 and M6
+     - west, y 120.6 to 178.1 um, M4 and M6
      - ``clk_core``
      - inputs arrive at most 530 ps after the clock, ``ingP_ready`` leaves 470 ps
    * - egress, pipe P
      - ``egrP_valid``, ``egrP_hdr[191:0]`` out, ``egrP_ready`` in
      - 776
-     - east, y 114.0 to 181.9 um, M4 and M6
+     - east, y 113.3 to 167.7 um, M4 and M6
      - ``clk_core``
      - outputs leave 470 ps, ``egrP_ready`` arrives at most 530 ps after the clock
    * - register port
      - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]`` in, ``reg_ack``, ``reg_rdata[31:0]`` out
      - 83
-     - south, x 130.6 to 141.0 um, M5 and M3
+     - south, x 130.6 to 139.2 um, M3
      - ``clk_reg``
      - 5 ns each way
    * - clocks and resets
@@ -59,7 +60,7 @@ no earlier than that edge (output hold +42.3 ps at FF).
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in[23:0]`` in, ``scan_out[23:0]`` out
      - 50
-     - south, x 130.7 to 141.4 um, M3 and M5
+     - south, x 130.6 to 141.4 um, M3 and M5
      - ``clk_core``, bit 23 ``clk_reg``
      - in functional mode ``scan_in`` 530 ps and ``scan_out`` 470 ps, bit 23 5 ns each way
 
@@ -94,9 +95,9 @@ run whenever either reset is asserted.
 The block's clock tree is built and balanced inside it. The chip delivers each clock to its pin and must place the
 logic that faces the block's ports in step with the block's port registers, which are clocked at the mean
 insertion delay below. The top's figures are the mean, earliest and latest arrival at its own registers from the clock
-pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 17). The
+pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 18). The
 slice's figure is the mean arrival at its registers from its own clock pin, written with its views from its final
-database and extracted parasitics (slice run 17), and comes on top of the top's tree up to the slice's pin.
+database and extracted parasitics (slice run 18), and comes on top of the top's tree up to the slice's pin.
 
 .. list-table::
    :header-rows: 1
@@ -106,27 +107,31 @@ database and extracted parasitics (slice run 17), and comes on top of the top's 
      - TT
      - FF
    * - ``clk_core``, top registers (mean, earliest to latest)
-     - 622.0 ps (516.5 to 661.9)
-     - 463.2 ps (387.4 to 489.8)
-     - 373.5 ps (314.4 to 393.2)
+     - 388.1 ps (238.2 to 425.1)
+     - 292.2 ps (178.8 to 338.6)
+     - 239.7 ps (145.4 to 294.9)
    * - ``clk_reg``, top registers (mean, earliest to latest)
-     - 127.6 ps (116.0 to 135.3)
-     - 94.8 ps (86.8 to 100.9)
-     - 76.2 ps (70.3 to 81.4)
+     - 127.6 ps (116.3 to 134.2)
+     - 94.9 ps (87.0 to 100.2)
+     - 76.4 ps (70.5 to 81.0)
    * - ``clk_core``, slice registers from the slice's pin (mean)
-     - 327.1 ps
-     - 243.5 ps
-     - 195.9 ps
+     - 217.7 ps
+     - 165.3 ps
+     - 135.7 ps
 
-Top run 17's tree aims the slices' registers 8 ps ahead of the mean of the top's ``clk_core`` registers, taking the
-slice's insertion from its views, and trims each slice's delay chain on the legalized placement. A BUFx12 drives each
-slice's ``clk_core`` pin, because the views time the pin with a sharp edge (its load is 12.8 fF), and the delay chain
-stands ahead of it. ``scripts/clock_levels`` on run 17 reads the top's registers at 636.1 ps at SS and 380.4 ps at FF,
-and the slices' registers 0.1 to 4.4 ps earlier at SS and between 3.2 ps earlier and 2.8 ps later at FF, within the
-15 ps bound. In the top the slices' registers stand 331.5 to 331.7 ps at SS and 196.7 to 196.9 ps at FF after their
-clock pin, against the 327.1 ps and 195.9 ps of the views. The Liberty views carry the top's side of the slices'
-offset in their arcs. The script's arrivals carry the environment's 5% late derate, and the insertion figures above
-and sign-off's own do not.
+Run 17's figures were 622.0, 463.2 and 373.5 ps for the top's ``clk_core`` registers and 327.1, 243.5 and 195.9 ps
+for the slice's. At the tree stage (placement parasitics, SS) the means of the top's 74 gated groups, which hold
+11,575 of its registers, spread from 384.6 to 431.0 ps.
+
+Top run 18's tree is built with the slices' clock pins off the port's net; they are put back on it, each through a
+BUFx12 at the pin (the views time the pin with a sharp edge, and its load is 12.8 fF), with a delay chain ahead of
+it that aims the slice's registers 8 ps ahead of the mean of the top's ``clk_core`` registers, taking the slice's
+insertion from its views, and is trimmed on the legalized placement. ``scripts/clock_levels`` on run 18 reads the
+top's registers at 400.0 ps at SS and 245.4 ps at FF, and the slices' registers 11.1 to 15.4 ps earlier at SS and
+5.1 to 7.3 ps earlier at FF; ``u_slice3`` at SS is 0.4 ps over the 15 ps bound, an open item. In the top the slices'
+registers stand 215.0 to 215.3 ps at SS and 131.0 to 131.1 ps at FF after their clock pin, against the 217.7 ps and
+135.7 ps of the views. The Liberty views carry the top's side of the slices' offset in their arcs. The script's
+arrivals carry the environment's 5% late derate, and the insertion figures above and sign-off's own do not.
 
 Resets
 ------
@@ -176,7 +181,7 @@ Scan
 ----
 
 The block has 24 full-scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chain lengths and polarities are
-those that ``scripts/scan_shift`` traced and shifted through on top run 17 with slice run 17, every chain returning
+those that ``scripts/scan_shift`` traced and shifted through on top run 18 with slice run 18, every chain returning
 after its length.
 
 .. list-table::
@@ -219,26 +224,27 @@ Power
 -----
 
 The supplies are VDD and VSS. Their pins are the block's M9 straps, 37 for each net, 2.0 um wide and running from
-y = 2.151 to 293.769 um in top run 17. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
+y = 2.151 to 286.209 um in top run 18. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
 x = 4.16 um, and each net repeats every 7.2 um. M8 carries the block's own straps, at the same width and pitch,
 across the slices' M7 supply pins and under the M9 pins.
 
 The block's IR figures assume the chip's flip-chip bumps, one for each rail on a 100 um grid with VSS 50 um right of
-and above VDD, centred on the die. On the die of top run 17 the VDD bumps are centred at x = 11.05, 111.05 and
-211.05 um and y = 22.96, 122.96 and 222.96 um, and the VSS bumps at x = 61.05, 161.05 and 261.05 um and y = 72.96,
-172.96 and 272.96 um. Each bump lands on a 30 um square pad, which feeds every M9 strap of its own net under it along
+and above VDD, centred on the die. On the die of top run 18 the VDD bumps are centred at x = 11.05, 111.05 and
+211.05 um and y = 19.18, 119.18 and 219.18 um, and the VSS bumps at x = 61.05, 161.05 and 261.05 um and y = 69.18,
+169.18 and 269.18 um. Each bump lands on a 30 um square pad, which feeds every M9 strap of its own net under it along
 the pad's height. ``scripts/bump_sources`` writes these feed points (a point every 1.6 um along each strap, 594 for
 VDD and 702 for VSS) into ``signoff/fpr_top.toml`` from the floorplan's M9 straps, and ``fpr_top.bumps.csv`` lists
-them. They must be worked out again when the die or the M9 pitch changes, or when the chip's bump grid lands
+them; ``make bump-sources-check`` fails when the file's points are not those of the top's floorplan. They must be
+worked out again when the die or the M9 pitch changes, or when the chip's bump grid lands
 elsewhere on the block.
 
 Static IR drop is within 3% per rail in total. Because the drops of the two levels add, the slice gets 1% (from its
 M7 pins to its cells) and the top 2% (from the bumps to the slices' pins and its own cells). The drop in the package
 and the bumps comes on top. The figures below are from sign-off's IR check in the whole sign-off run of each level
-(top run 17 and slice run 17 at their final databases), which the power view copies. The slice's abstract draws each
+(top run 18 and slice run 18 at their final databases), which the power view copies. The slice's abstract draws each
 supply pin in pieces of about 10 um, so the top's solver spreads a slice's current over its height. The figures rest
-on the macros' typical-only views and are estimates. Their sum, taken from the unrounded reports, is 2.31% for VDD
-and 2.57% for VSS against 3%, which is an upper bound, because the two levels' worst points lie apart.
+on the macros' typical-only views and are estimates. Their sum, taken from the unrounded reports, is 1.68% for VDD
+and 2.29% for VSS against 3%, which is an upper bound, because the two levels' worst points lie apart.
 
 .. list-table::
    :header-rows: 1
@@ -248,18 +254,19 @@ and 2.57% for VSS against 3%, which is an upper bound, because the two levels' w
      - VDD
      - VSS
      - worst at
-   * - slice (run 17)
+   * - slice (run 18)
      - 1%
-     - 0.93%
-     - 0.82%
-     - clock leaf buffers at (66.53, 34.29) um (VDD) and (16.96, 34.02) um (VSS), in the slice's coordinates
-   * - top (run 17)
+     - 0.39%
+     - 0.45%
+     - a table macro's pin at (72.17, 19.10) um (VDD) and ``macro_clock_leaf_5`` at (66.42, 34.02) um (VSS), in the
+       slice's coordinates
+   * - top (run 18)
      - 2%
-     - 1.38%
-     - 1.74%
-     - ``macro_clock_leaf_0`` at (32.13, 168.75) um (VDD) and ``wire6543`` at (105.25, 115.02) um (VSS)
+     - 1.30%
+     - 1.84%
+     - ``clkbuf_0__40682_`` at (32.13, 156.87) um (VDD) and ``clkbuf_4_0__f__40650_`` at (101.52, 111.24) um (VSS)
 
-The block's power below is taken at TT with extracted parasitics on the final netlists of top run 17 and slice run 17,
+The block's power below is taken at TT with extracted parasitics on the final netlists of top run 18 and slice run 18,
 which ``make handoff`` simulated twice. ``scripts/power_ratio`` takes the bench's activity in functional mode, and
 ``scripts/shift_power`` shifts random data through all 24 chains at 10 ns on both clocks, with ``scan_en`` and
 ``test_mode`` at 1 and the resets inactive, and checks that every chain returns its data after its length. The shift
@@ -273,18 +280,18 @@ power. The macros' figures rest on their typical-only views and are estimates.
      - standard cells
      - macros (estimate)
    * - functional, full load (bench workload, 10,000 cycles)
-     - 55.52 mW
+     - 54.38 mW
      - 165.48 mW
    * - functional, idle (no fragments, sweep at its minimum rate, 65,535 cycles)
-     - 4.62 mW
+     - 4.18 mW
      - 14.32 mW
    * - scan shift (random data, 1,000 cycles at 10 ns)
-     - 16.54 mW
+     - 14.88 mW
      - 24.56 mW
 
-The idle-to-full ratio of the standard cells is 8.32% against the specification's 15%, and the slice's own ratio is
-3.25% (0.241 against 7.418 mW, run 17). Sign-off's own power check reads 379.60 mW for the block at TT on the same
-workload, in which each slice counts with the 83.00 mW of its own sign-off run (75.70 mW of it macros). Both checks
+The idle-to-full ratio of the standard cells is 7.69% against the specification's 15%, and the slice's own ratio is
+2.60% (0.193 against 7.397 mW, run 18). Sign-off's own power check reads 378.49 mW for the block at TT on the same
+workload, in which each slice counts with the 82.99 mW of its own sign-off run (75.70 mW of it macros). Both checks
 take the macros' power from their typical-only views, so these figures are estimates too.
 
 Physical integration
@@ -310,8 +317,8 @@ reaches its signal pins at the edges on M3 to M6.
 
 Inside the block, the rows start 2.16 um inside the die edge on every side and are cut 1.0 um around every slice and
 rule table, so no standard cell stands closer. The block asks for no keep-out outside its outline, and none was
-analysed. The slices (127.926 x 111.78 um, slice run 17) stand in a 2x2 around a 68.04 um spine, the west and east
-pairs 11.916 um apart (top run 17).
+analysed. The slices (127.926 x 108.0 um, slice run 18) stand in a 2x2 around a 68.04 um spine, the west and east
+pairs 11.916 um apart (top run 18).
 
 .. list-table::
    :header-rows: 1
@@ -330,15 +337,15 @@ pairs 11.916 um apart (top run 17).
      - MY
    * - ``u_slice2``
      - ``fpr_slice``
-     - (2.160, 181.980)
+     - (2.160, 178.200)
      - MX
    * - ``u_slice3``
      - ``fpr_slice``
-     - (142.002, 181.980)
+     - (142.002, 178.200)
      - R180
    * - rule tables of pipes 0 to 3
      - ``fakeram7_256x32``
-     - x 22.194, 38.556, 54.918 and 71.280, y 126.960
+     - x 22.194, 38.556, 54.918 and 71.280, y 123.168
      - MY, R0, MY, R0
 
 Hand-off views
@@ -349,8 +356,8 @@ Hand-off views
 ``signoff run signoff/LEVEL.toml --only power,ir``), whose figures the power view takes. ``make handoff-check`` reads
 every view back with the tools that an integrator would use and fails on any view that is missing or unreadable.
 Beyond reading them, it compares the pins of the abstract, the Liberty views and the pin table, and the slice and
-macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 17 and
-slice run 17 the views took 1,652 s, 370 s of it the bench activity and 785 s the shift activity for the power
+macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 18 and
+slice run 18 the views took 1,580 s, 365 s of it the bench activity and 753 s the shift activity for the power
 figures.
 
 .. list-table::
@@ -399,7 +406,7 @@ figures.
 The Liberty views carry the block's internal and switching power at the bench workload's full load as internal energy
 on ``clk_core``, half on each edge, so a reader gets it back at the clock's frequency. They also give the block's
 leakage and its supply pins (``pg_pin`` VDD and VSS at the corner's voltage). The figures come from a flat analysis
-of each corner with every slice annotated, on top run 17 and slice run 17, and include the macros' figures from
+of each corner with every slice annotated, on top run 18 and slice run 18, and include the macros' figures from
 their typical-only views, so they are estimates.
 
 .. list-table::
@@ -410,22 +417,22 @@ their typical-only views, so they are estimates.
      - internal and switching power at 850 MHz
      - leakage
    * - SS
-     - 241.5 pJ
-     - 205.3 mW
-     - 7.88 mW
+     - 240.4 pJ
+     - 204.5 mW
+     - 7.66 mW
    * - TT
-     - 253.5 pJ
-     - 215.4 mW
-     - 5.47 mW
+     - 252.1 pJ
+     - 214.4 mW
+     - 5.45 mW
    * - FF
-     - 274.0 pJ
-     - 232.9 mW
-     - 5.34 mW
+     - 272.1 pJ
+     - 231.4 mW
+     - 5.32 mW
 
 Open items
 ----------
 
-The design's one miss is listed in ``signoff/pending``, with its cause in ``runs/run17.rst``.
+The design's misses are listed in ``signoff/pending``, with their causes in ``runs/run18.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -436,19 +443,28 @@ The design's one miss is listed in ``signoff/pending``, with its cause in ``runs
    * - slice mutants
      - 24 of 30 caught against 26, after three attempts at better tests, which also holds the top's ``levels`` check
        open
-     - slice run 17, sign-off
+     - slice run 18, sign-off
+   * - slew at the top
+     - 5 pins over 320 ps at SS (up to 343.4 ps), 1 at TT and FF: one scan-input wire of 223 um and four clock gates'
+       clock pins on one level-1 net of the top's tree
+     - top run 18, sign-off ``electrical``
+   * - clock levels
+     - ``u_slice3``'s registers 15.4 ps ahead of the top's mean at SS against 15 ps (the other slices 11.1 to 14.8 ps
+       ahead; at FF 5.1 to 7.3 ps)
+     - top run 18, ``scripts/clock_levels``
 
-Setup and hold pass at the top in run 17, with a setup slack of 12.5 ps at SS (``u_slice2`` to the enable of the
-clock gate ``_73499_``) and a hold slack of 7.4 ps at FF, and flat timing across both levels passes in both modes at SS
-and FF (setup +19.5 ps, hold +7.4 ps). Port skew at the top's 1,279 port registers is 37.3 ps at SS against 58.8 ps.
-The ECO stage found nothing to repair. Top run 17 was built and timed against the views of slice run 17, which were
-written from the slice's final database with its extracted parasitics.
+Setup and hold pass at the top in run 18, with a setup slack of 15.3 ps at SS (the input ``ing3_hdr[121]`` into its
+first ingress register) and a hold slack of 9.8 ps at FF, and flat timing across both levels passes in both modes at SS
+and FF (setup +23.3 ps, hold +9.8 ps). Port skew at the top's 1,277 port registers is 46.9 ps at FF, 36.8 ps at TT and
+24.1 ps at SS against 58.8 ps. The ECO stage, in the route stage's session, added 57 hold buffers and routed them with
+0 router markers. Top run 18 was built and timed against the views of slice run 18, which were written from the
+slice's final database with its extracted parasitics.
 
-These physical checks pass on run 17:
+These physical checks pass on run 18:
 
 - the top routes with no router marker, and DRC and LVS are clean at both levels (the DRC deck ran on the windows
-  that sign-off drew, 168 of the top's 840 and 36 of the slice's 156)
+  that sign-off drew)
 - static IR drop is within its share at both levels (estimates)
-- no pin is over its slew, capacitance or fanout limit (the worst slew 0.232 ns at SS against 0.32 ns), no port meets
-  logic without a buffer, and the top's clock slew is 41.1 ps at TT against 60 ps
-- the slice's utilization is 52.00% against its window of 51% to 52%
+- no pin of the slice is over its slew, capacitance or fanout limit, no port meets logic without a buffer, and the
+  top's clock slew is 52.2 ps at TT against 60 ps; the top's five pins over the slew limit are listed above
+- the slice's utilization is 51.84% against its window of 51% to 52%

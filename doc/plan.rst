@@ -735,9 +735,10 @@ keeping the macro row's width.
    * - slice utilization of that routed area
      - 51.74%
 
-The top follows from the slice's outline with the same spine and channel, about 7.6 um lower than before (two slices
-of 3.78 um less). Both dies are to lie inside the outline goals (13,400 to 14,400 um2 for the slice, 74,000 to 81,500
-um2 for the top); the top's die is measured by the next whole run.
+The top follows from the slice's outline with the same spine and channel, 7.56 um lower than before (two slices of
+3.78 um less). Run 18 measured both dies inside the outline goals (13,400 to 14,400 um2 for the slice, 74,000 to
+81,500 um2 for the top): the slice 127.926 x 108.0 um (13,816 um2, routed at 51.84%) and the top 272.106 x 288.36 um
+(78,464 um2, run 17: 80,522 um2), with channels of 11.916 um.
 
 Top size
 ~~~~~~~~
