@@ -194,7 +194,7 @@ retap_long_leaves $before_repair $clock_max_wire_um $clock_balance_tolerance_ps
 # The branches below the synthesized clock gates and the slices' clock pins are brought to the
 # registers' arrival by delay buffers, the slices counting their registers' insertion delay
 balance_gated_groups $clock_port $gate_balance_share $clock_balance_tolerance_ps $clock_delay_buffer \
-  $gate_advance_passes
+  $gate_advance_passes $gate_advance_slew_ps $gate_advance_wire_um
 lassign [attach_macro_clocks $macro_clocks $macro_clock_lead_ps $macro_group_um $clock_root_buffer \
   $macro_leaf_buffer] target measured
 puts [format "macro clock: %.1f ps against %.1f ps" $measured $target]

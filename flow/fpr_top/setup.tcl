@@ -72,6 +72,15 @@ set macro_clock_lead_ps 80             ;# rule table clocks ahead of the registe
 set macro_group_um 4                   ;# one leaf buffer for each rule table
 set macro_leaf_buffer BUFx12_ASAP7_75t_L
 set gate_advance_passes 8              ;# late gated groups move up the tree; run 11 left 13 late after two passes; with the slices off the tree, trial L2 left 19 late gates after four passes (means up to 482.6 ps against 437.8 ps), L3 after eight passes 454.7 ps
+# Long clock wires that the advances leave are repaired to the long-leaf bound before the delay chains are
+# measured. Run 18's advances put 27 gate and delay-buffer inputs on one level-1 net, up to 113 um from its
+# BUFx12, and four gates' CLK pins read 320.6 to 327.4 ps of slew at SS routed (247 ps at the tree stage on
+# placement parasitics, 347 ps on the final global routes). Tree trials on run 18's placement
+# (runs/run19_trials): the repair (T19a) left the worst gate clock pin at 44.9 ps and the group means at
+# 385.1 to 411.0 ps, against 384.6 to 431.0; undoing each advance that ends over 200 ps (T19b) left
+# 156.1 ps and 384.5 to 419.4 ps, and is not used.
+set gate_advance_slew_ps 0
+set gate_advance_wire_um $clock_max_wire_um
 set gate_balance_share 0.5             ;# gated branches are delayed up to the median register's arrival
 set clock_balance_tolerance_ps 15
 set clock_block_tolerance_ps 6
@@ -79,8 +88,10 @@ set clock_block_tolerance_ps 6
 # +0.6 to +17.4 ps routed; run 15 aimed at -14 and, through whole-stage rounding, read +20.2 to -8.7 ps routed. Run 15's slices
 # read 2.7 to 8.9 ps (mean 5.9) later routed, at the top's measured insertion, than at the tree stage's end with the view's
 # insertion, and a trial of the trim on run 15's placement put them 7.0 to 11.4 ps under the top's mean at the stage's end when
-# aimed at -14; -8 puts them near the mean when routed.
-set clock_block_offset_ps -8
+# aimed at -14; -8 put them near the mean when routed in run 16. Run 18, whose slices' pins come off the port net while the
+# tree is built, aimed at -8 and read -11.1 to -15.4 ps routed at SS (-5.1 to -7.3 ps at FF), 3.1 to 7.4 ps further ahead than
+# at the tree stage's end; +5 centres the SS figures.
+set clock_block_offset_ps 5
 set clock_block_fast_buffer BUFx2_ASAP7_75t_SL  ;# trim: run 15's whole BUFx2 stages (19 to 23 ps) left the slices' registers 23 ps apart at the tree stage's end
 set clock_block_trim_tolerance_ps 3     ;# the trial's swaps moved a slice by 3.3 to 4.2 ps each
 set port_register_window_ps 25         ;# run 10's earliest port registers were 69 ps before the mean at SS, against 58.8 ps
@@ -112,6 +123,7 @@ set route_threads 8
 set eco_hold_margin_ps 0                ;# a change at the top costs a detailed-routing pass over the block
 set eco_input_hold_margin_ps 10        ;# the flow read the routed top's input hold 9 ps better than sign-off
 set eco_setup_margin_ps 0
+set eco_repair_design_options {-slew_margin 10 -cap_margin 10}   ;# the 320 ps slew limit on the extracted top, with room for the ECO's own detailed route; run 18 left a 223 um scan-input wire at 343.4 ps at SS
 set eco_keep_swap_routes 1                ;# a Vt swap keeps the footprint and pins, so its nets keep their routes
 set eco_access_rounds 2                 ;# routes after DRT-1231 before every signal wire is routed again
 set routing_adjustment 0.15

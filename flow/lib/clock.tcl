@@ -302,7 +302,14 @@ proc gated_groups {clock} {
 # The tree builder balances the branches below clock gates only coarsely. Each gate whose registers
 # arrive more than tolerance_ps ahead of the target gets a chain of delay buffers at its clock input,
 # the target being the arrival that share of the gated registers reach.
-proc balance_gated_groups {clock share tolerance_ps delay_master {advance_passes 0}} {
+# A pin's slew in ps at the slow corner, or 0 when it has none
+proc slew_ps {pin} {
+  set slew [get_property $pin slew_max]
+  return [expr {$slew eq "" ? 0.0 : $slew}]
+}
+
+proc balance_gated_groups {clock share tolerance_ps delay_master {advance_passes 0} {advance_slew_ps 0}
+    {advance_wire_um 0}} {
   set groups [gated_groups $clock]
   set weighted {}
   set total 0
@@ -322,11 +329,13 @@ proc balance_gated_groups {clock share tolerance_ps delay_master {advance_passes
 
   # A level may first move late groups' gates one tree buffer up, since no buffer can make them
   # earlier. The tree builder's own delay buffers left top run 10's ingress gates up to 44 ps late.
+  set held {}
   for {set pass 0} {$pass < $advance_passes} {incr pass} {
     set advanced 0
+    set moves {}
     foreach group $groups {
       lassign $group gate mean count
-      if {$mean - $target <= $tolerance_ps} {
+      if {$mean - $target <= $tolerance_ps || [$gate getName] in $held} {
         continue
       }
       set clock_input [$gate findITerm CLK]
@@ -338,6 +347,7 @@ proc balance_gated_groups {clock share tolerance_ps delay_master {advance_passes
       if {$upstream eq "NULL" || [llength [$upstream getBTerms]] > 0} {
         continue
       }
+      lappend moves [list $clock_input [$clock_input getNet]]
       $clock_input disconnect
       $clock_input connect $upstream
       incr advanced
@@ -346,9 +356,38 @@ proc balance_gated_groups {clock share tolerance_ps delay_master {advance_passes
       break
     }
     estimate_parasitics -placement
+    # A level may bound the clock slew that an advance leaves at the gate's clock pin: a move that
+    # ends over the bound is undone, and that gate stays where it is
+    set undone 0
+    if {$advance_slew_ps > 0} {
+      foreach move $moves {
+        lassign $move clock_input old_net
+        if {[slew_ps [iterm_pin $clock_input]] > $advance_slew_ps} {
+          $clock_input disconnect
+          $clock_input connect $old_net
+          lappend held [[$clock_input getInst] getName]
+          incr undone
+        }
+      }
+      if {$undone > 0} {
+        estimate_parasitics -placement
+      }
+    }
     set groups [gated_groups $clock]
-    puts [format "gated groups: %d late gates moved up the tree" $advanced]
+    puts [format "gated groups: %d late gates moved up the tree, %d moves undone over %.0f ps of clock slew" \
+      [expr {$advanced - $undone}] $undone $advance_slew_ps]
   }
+  # A level may repair the long clock wires that the advances left, to the tree's long-leaf bound
+  if {$advance_wire_um > 0 && $advance_passes > 0} {
+    repair_clock_nets -max_wire_length $advance_wire_um
+    estimate_parasitics -placement
+    set groups [gated_groups $clock]
+  }
+  set worst 0.0
+  foreach group $groups {
+    set worst [expr {max($worst, [slew_ps [iterm_pin [[lindex $group 0] findITerm CLK]]])}]
+  }
+  puts [format "gated groups: worst gate clock slew %.1f ps after the advances" $worst]
 
   # A first chain from an assumed stage delay, then a second pass with the delay measured
   set step 18.0

@@ -130,6 +130,13 @@ if {[info exists eco_input_hold_margin_ps]} {
 # which the routed database no longer has ahead of it. Run 15's ECO, with that margin left on, repaired
 # a clock-gate enable at +28.5 ps, and its incremental route of two buffers went over the whole top.
 unset -nocomplain scan_input_hold_margin_ps
+# A level may repair slew and capacitance on the extracted parasitics first, since the second global
+# route and detailed routing lengthen nets after the global route's repair. Top run 18 left a scan-input
+# wire of 223 um at 343.4 ps of slew at SS, which the global routes read back from its 5_grt database put
+# at 422 ps after that repair (runs/run19_trials/slew_probe.tcl). Clock nets are left to the tree stage.
+if {[info exists eco_repair_design_options]} {
+  repair_design {*}$eco_repair_design_options
+}
 repair_hold_paths $eco_hold_margin_ps
 # Setup is repaired by Vt swaps, sizing and pin swaps only. The moves that add or remove buffers need
 # global routes that reach every pin, and those restored from the guides did not at the top (RSZ-0074).
