@@ -178,10 +178,19 @@ proc attach_macro_clocks {detached lead_ps group_um trunk_master leaf_master} {
   # TAP
   # The first pick assumes 60 ps through trunk and leaves, later picks use what was measured
   set target [expr {[mean_register_arrival_ps] - $lead_ps}]
+  # A net that clocks a hardened block is no tap: its chain is trimmed afterwards, which would move the
+  # macros with it, and the trunk's load would slow the edge that the block's view assumes. Tree trial T19a
+  # tapped u_slice2's pin driver and left the slice's clock pin at 87.8 ps of slew at SS.
   set candidates {}
   foreach net [tree_nets $root_net] {
     set pin [net_driver_pin $net]
-    if {$pin ne ""} {
+    set block_load 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_load 1
+      }
+    }
+    if {$pin ne "" && !$block_load} {
       lappend candidates [list [arrival_ps $pin] $net]
     }
   }
