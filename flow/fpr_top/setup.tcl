@@ -123,7 +123,10 @@ set route_threads 8
 set eco_hold_margin_ps 0                ;# a change at the top costs a detailed-routing pass over the block
 set eco_input_hold_margin_ps 10        ;# the flow read the routed top's input hold 9 ps better than sign-off
 set eco_setup_margin_ps 0
-set eco_repair_design_options {-slew_margin 10 -cap_margin 10}   ;# the 320 ps slew limit on the extracted top, with room for the ECO's own detailed route; run 18 left a 223 um scan-input wire at 343.4 ps at SS
+set eco_max_slew_ps 320                 ;# Liberty's max_transition on the cells' inputs, which sign-off's electrical check reads
+set eco_slew_margin_pct 10              ;# room for the ECO's own detailed route; run 18 left a 223 um scan-input wire at 343.4 ps at SS
+set eco_slew_buffer BUFx6f_ASAP7_75t_L  ;# as the global route's long-wire buffers
+set eco_slew_min_span_um 50             ;# only nets this long are timed for the repair; run 18's pins over the limit were on a 223 um net
 set eco_keep_swap_routes 1                ;# a Vt swap keeps the footprint and pins, so its nets keep their routes
 set eco_access_rounds 2                 ;# routes after DRT-1231 before every signal wire is routed again
 set routing_adjustment 0.15

@@ -130,12 +130,123 @@ if {[info exists eco_input_hold_margin_ps]} {
 # which the routed database no longer has ahead of it. Run 15's ECO, with that margin left on, repaired
 # a clock-gate enable at +28.5 ps, and its incremental route of two buffers went over the whole top.
 unset -nocomplain scan_input_hold_margin_ps
-# A level may repair slew and capacitance on the extracted parasitics first, since the second global
-# route and detailed routing lengthen nets after the global route's repair. Top run 18 left a scan-input
-# wire of 223 um at 343.4 ps of slew at SS, which the global routes read back from its 5_grt database put
-# at 422 ps after that repair (runs/run19_trials/slew_probe.tcl). Clock nets are left to the tree stage.
-if {[info exists eco_repair_design_options]} {
-  repair_design {*}$eco_repair_design_options
+# A level may repair slew on the extracted parasitics first, since the second global route and detailed
+# routing lengthen nets after the global route's repair. Top run 18 left a scan-input wire of 223 um at
+# 343.4 ps of slew at SS, which the global routes read back from its 5_grt database put at 422 ps after
+# that repair (runs/run19_trials/slew_probe.tcl). repair_design is not used here: in run 19's route-stage
+# session it stopped on a net whose global route no longer reached all its pins (RSZ-0074). Each net
+# with a load over the margin gets one buffer ahead of those loads, halfway along an L-shaped path from
+# its driver to their centre, on the leg that keeps the buffer off the hardened blocks where one does, and
+# legalization below takes it to a free site. Clock nets are left to the tree stage.
+proc eco_slew_repair {limit_ps margin_pct buffer_cell min_span_um} {
+  set block [ord::get_db_block]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
+    }
+  }
+  set bound [expr {$limit_ps * (1.0 - $margin_pct / 100.0)}]
+  set repairs {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set span 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      set span [expr {max($span, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {[micron $span] < $min_span_um} {
+      continue
+    }
+    set over {}
+    foreach iterm $loads {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $bound} {
+        lappend over $iterm
+      }
+    }
+    if {[llength $over] > 0} {
+      lappend repairs [list $net $driver $over]
+    }
+  }
+  set index 0
+  foreach repair $repairs {
+    lassign $repair net driver over
+    lassign [$driver getAvgXY] ok x0 y0
+    set x0 [micron $x0]
+    set y0 [micron $y0]
+    set xs 0.0
+    set ys 0.0
+    set names {}
+    foreach iterm $over {
+      lassign [$iterm getAvgXY] ok x y
+      set xs [expr {$xs + [micron $x]}]
+      set ys [expr {$ys + [micron $y]}]
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set x1 [expr {$xs / [llength $over]}]
+    set y1 [expr {$ys / [llength $over]}]
+    set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
+    # Vertical leg first, then horizontal first; the first point off every block is taken
+    set points {}
+    foreach order {vertical horizontal} {
+      if {$order eq "vertical"} {
+        set leg [expr {abs($y1 - $y0)}]
+        if {$half <= $leg} {
+          lappend points [list $x0 [expr {$y0 + ($y1 > $y0 ? $half : -$half)}]]
+        } else {
+          lappend points [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($half - $leg)}] $y1]
+        }
+      } else {
+        set leg [expr {abs($x1 - $x0)}]
+        if {$half <= $leg} {
+          lappend points [list [expr {$x0 + ($x1 > $x0 ? $half : -$half)}] $y0]
+        } else {
+          lappend points [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($half - $leg)}]]
+        }
+      }
+    }
+    set location [lindex $points 0]
+    foreach point $points {
+      set inside 0
+      foreach box $blocks {
+        lassign $box bx0 by0 bx1 by1
+        if {[lindex $point 0] > $bx0 && [lindex $point 0] < $bx1 && [lindex $point 1] > $by0 && [lindex $point 1] < $by1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        set location $point
+        break
+      }
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [get_pins $names] -location $location \
+      -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    puts [format "eco: slew repair on %s, %d loads, buffer at (%.2f, %.2f) um" [$net getName] [llength $over] \
+      {*}$location]
+    incr index
+  }
+  puts "eco: $index nets repaired for slew over [format %.0f $bound] ps"
+}
+if {[info exists eco_slew_margin_pct]} {
+  eco_slew_repair $eco_max_slew_ps $eco_slew_margin_pct $eco_slew_buffer $eco_slew_min_span_um
 }
 repair_hold_paths $eco_hold_margin_ps
 # Setup is repaired by Vt swaps, sizing and pin swaps only. The moves that add or remove buffers need
