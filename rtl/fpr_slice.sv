@@ -43,6 +43,7 @@ module fpr_slice #(
   logic              search_valid;
   logic              search_sweep;
   logic              search_bank;
+  logic [7:0]        search_set;
   logic              compare_valid;
   logic              compare_sweep;
   logic [162:0]      compare_data;
@@ -184,6 +185,7 @@ module fpr_slice #(
       .search_valid     (search_valid),
       .search_sweep     (search_sweep),
       .search_bank      (search_bank),
+      .search_set       (search_set),
       .compare_valid    (compare_valid),
       .compare_sweep    (compare_sweep),
       .compare_data     (compare_data),
@@ -231,6 +233,7 @@ module fpr_slice #(
       .clk              (gated_clk),
       .reset_n          (reset_n),
       .epoch            (epoch),
+      .search_set       (search_set),
       .compare_valid    (compare_valid),
       .compare_sweep    (compare_sweep),
       .compare_data     (compare_data),

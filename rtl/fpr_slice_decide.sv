@@ -3,6 +3,7 @@ module fpr_slice_decide (
     input  logic              clk,
     input  logic              reset_n,
     input  logic [3:0]        epoch,
+    input  logic [7:0]        search_set,
     input  logic              compare_valid,
     input  logic              compare_sweep,
     input  logic [162:0]      compare_data,
@@ -127,19 +128,43 @@ module fpr_slice_decide (
     assign resolved[way] = state == STATE_RESOLVED;
   end
 
+  // LAST USED WAY OF EACH SET
+  // A decision writes its set's bit a cycle after it is made, and the bit is read
+  // while the request is in the queue-search stage, so the two decisions before
+  // this one are not in it yet and are applied here. Index 0 is the newer one.
+  logic [255:0] used_way;
+  logic         compare_used_way;
+  logic [1:0]   recent_use_valid;
+  logic [1:0]   recent_use_way;
+  logic [7:0]   recent_use_set;
+  logic         view_used_way;
+
+  // Used only under compare_valid, so no reset.
+  always_ff @(posedge clk)
+    compare_used_way <= used_way[search_set];
+
+  always_comb begin
+    view_used_way = compare_used_way;
+    for (int age = 1; age >= 0; age--)
+      if (recent_use_valid[age] && compare_same_set[age])
+        view_used_way = recent_use_way[age];
+  end
+
   // WAY CHOICE
   logic hit_any;
   logic hit_way;
   logic free_any;
   logic free_way;
   logic victim_way;
+  logic victim_resolved;
   logic target_way;
 
   assign hit_any = |hit;
   assign hit_way = !hit[0];
   assign free_any = !(&live);
   assign free_way = live[0];
-  assign victim_way = resolved[0] != resolved[1] ? resolved[1] : entry_age[1] > entry_age[0];
+  assign victim_way = resolved[0] != resolved[1] ? resolved[1] : !view_used_way;
+  assign victim_resolved = resolved[victim_way];
   assign target_way = hit_any ? hit_way : free_any ? free_way : victim_way;
 
   logic [118:0] target_entry;
@@ -191,7 +216,7 @@ module fpr_slice_decide (
         result_valid = 1'b1;
         result_code = target_entry[110] ? CODE_HIT : CODE_NO_RULE;
         result_psid = target_entry[110] ? target_entry[103:88] : 16'd0;
-      end else if ((hit_any || free_any) && !free_valid) begin
+      end else if ((hit_any || free_any || victim_resolved) && !free_valid) begin
         result_valid = 1'b1;
         result_code = CODE_DROP_PARK_FULL;
         result_psid = 16'd0;
@@ -201,7 +226,7 @@ module fpr_slice_decide (
         update_valid = 1'b1;
         update_mask[target_way] = 1'b1;
         update_entry = {free_slot, target_entry[110:0]};
-      end else if (free_any) begin
+      end else if (free_any || victim_resolved) begin
         park_valid = 1'b1;
         update_valid = 1'b1;
         update_mask[target_way] = 1'b1;
@@ -216,6 +241,29 @@ module fpr_slice_decide (
       result_valid = 1'b1;
       result_code = usable ? CODE_UNFRAGMENTED : CODE_NO_RULE;
     end
+  end
+
+  // LAST USED WAY UPDATE
+  logic use_valid;
+
+  assign use_valid = compare_valid && !compare_sweep
+                     && (kind == KIND_FIRST || (kind == KIND_NON_FIRST && (hit_any || park_valid)));
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      used_way <= '0;
+      recent_use_valid <= '0;
+    end else begin
+      if (recent_use_valid[0])
+        used_way[recent_use_set] <= recent_use_way[0];
+      recent_use_valid <= {recent_use_valid[0], use_valid};
+    end
+  end
+
+  // Used only under recent_use_valid, so no reset.
+  always_ff @(posedge clk) begin
+    recent_use_way <= {recent_use_way[0], target_way};
+    recent_use_set <= set;
   end
 
   assign update_set = set;

@@ -15,6 +15,7 @@ module fpr_slice_lookup (
     output logic              search_valid,
     output logic              search_sweep,
     output logic              search_bank,
+    output logic [7:0]        search_set,
     output logic              compare_valid,
     output logic              compare_sweep,
     output logic [162:0]      compare_data,
@@ -78,6 +79,7 @@ module fpr_slice_lookup (
   end
 
   assign search_bank = search_data[95];
+  assign search_set = search_data[95:88];
 
   // STAGE 6 WAY COMPARE
   logic [1:0][118:0] way_view;
