@@ -133,9 +133,9 @@ signoff:
 
 # The project's own checks on the final databases, each filing its miss in signoff/pending
 OWN_CHECKS := scan-shift scan-shift-top slvt-share xcheck flat-timing clock-levels utilization power-ratio \
-  latency-netlist bump-sources-check
+  latency-netlist bump-sources-check floorplan-top
 own-checks: $(OWN_CHECKS)
-.PHONY: own-checks flat-timing clock-levels utilization power-ratio shift-power shift-power-selftest
+.PHONY: own-checks floorplan-top flat-timing clock-levels utilization power-ratio shift-power shift-power-selftest
 flat-timing:
 	scripts/flat_timing --pending signoff/pending
 clock-levels:
@@ -225,9 +225,20 @@ check-floorplan: $(BUILD)/fpr_slice/3_place.odb
 check-floorplan-top: $(BUILD)/fpr_top/3_place.odb
 	BLOCK=fpr_top SDC_FILES=$(word 1,$(SDC_fpr_top)) SETTINGS=flow/fpr_top/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl
 
-# A settings file with a supply layer among the signal layers and a rotated table macro must fail
+# A settings file with a supply layer among the signal layers and a rotated table macro must fail,
+# and file its misses in a pending list
 check-floorplan-bad: $(BUILD)/fpr_slice/3_place.odb
-	! BLOCK=fpr_slice SDC_FILES=$(word 1,$(SDC_fpr_slice)) SETTINGS=tests/cases/check_floorplan_bad_setup.tcl $(OPENROAD) scripts/check_floorplan.tcl
+	printf 'floorplan_bad             stale row\nother_row                keep\n' > $(BUILD)/fpr_slice/floorplan_bad.pending
+	! BLOCK=fpr_slice SDC_FILES=$(word 1,$(SDC_fpr_slice)) SETTINGS=tests/cases/check_floorplan_bad_setup.tcl \
+	  PENDING=$(BUILD)/fpr_slice/floorplan_bad.pending PENDING_KEY=floorplan_bad $(OPENROAD) scripts/check_floorplan.tcl
+	grep -q '^other_row ' $(BUILD)/fpr_slice/floorplan_bad.pending
+	grep -q '^floorplan_bad  *[0-9][0-9]* floorplan and scan rules missed' $(BUILD)/fpr_slice/floorplan_bad.pending
+	! grep -q 'stale row' $(BUILD)/fpr_slice/floorplan_bad.pending
+
+# The top's pin sides, slice orientations and chains on its placed database, among the own checks
+floorplan-top:
+	BLOCK=fpr_top SDC_FILES=$(word 1,$(SDC_fpr_top)) SETTINGS=flow/fpr_top/setup.tcl \
+	  PENDING=signoff/pending PENDING_KEY=floorplan_top $(OPENROAD) scripts/check_floorplan.tcl
 
 model:
 	$(MAKE) -C model

@@ -226,6 +226,31 @@ puts "info  $synchronizers synchronizer first stages on the chains"
 check {$chain_count == [dict get $target chains]} "$chain_count chains against [dict get $target chains]"
 check {$unchained == 0} "every scan flop on a chain ($unchained left out)"
 
+# PENDING ROW
+# With PENDING set, the row under PENDING_KEY is replaced by this run's misses, or removed when none,
+# through one rename so that another check writing the list at the same time loses nothing.
+if {[info exists ::env(PENDING)]} {
+  set pending_file $::env(PENDING)
+  set pending_key $::env(PENDING_KEY)
+  set lines {}
+  if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [string trimright [read $handle] "\n"] "\n"] {
+      if {[lindex [split $line " "] 0] ne $pending_key} {
+        lappend lines $line
+      }
+    }
+    close $handle
+  }
+  if {[llength $failures]} {
+    lappend lines [format "%-24s %s" $pending_key "[llength $failures] floorplan and scan rules missed on $block_name's placed database: [join $failures {; }]"]
+  }
+  set handle [open $pending_file.tmp w]
+  puts $handle [join $lines "\n"]
+  close $handle
+  file rename -force $pending_file.tmp $pending_file
+}
+
 # VERDICT
 if {[llength $failures]} {
   puts "check_floorplan: [llength $failures] failed"
