@@ -163,7 +163,7 @@ module fpr_slice_decide (
   assign hit_way = !hit[0];
   assign free_any = !(&live);
   assign free_way = live[0];
-  assign victim_way = resolved[0] != resolved[1] ? resolved[1] : !view_used_way;
+  assign victim_way = !view_used_way;
   assign victim_resolved = resolved[victim_way];
   assign target_way = hit_any ? hit_way : free_any ? free_way : victim_way;
 

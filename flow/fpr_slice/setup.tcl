@@ -19,12 +19,11 @@ set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set port_buffer_cell {BUFx2_ASAP7_75t_L A Y}
 
 # FLOORPLAN
-set utilization_target 0.52
-# Routed cells with taps, and macros, in um2: from the slice of trial 18a (3,681.5 um2 of cells and taps
-# with the clock gates at their clusters, leaf-ordered scan chains and the ECO in the route stage's
-# session, and 2,949.4 um2 of macros), which routed at 49.92% of the outline derived from run 5's
-# 6,900 um2
-set routed_area_um2 6631
+set utilization_target 0.515               ;# the middle of the specification's 51% to 52% window
+# Routed cells with taps, and macros, in um2: run 18's routed slice (6,643.6 um2 at 51.84% of its core)
+# with the recent-way bits, whose 256 flops, read mux and write decode add 207.5 um2 to the synthesized
+# slice, taken with 10% for their hold and tree cells
+set routed_area_um2 6872
 set table_master fakeregfile_128x64
 set park_master fakeram_256x64
 set table_pair_gap_um 8.0                ;# bank select, compare and hold buffers of one half
