@@ -67,7 +67,7 @@ no earlier than that edge (output hold +39.5 ps at FF).
 In shift mode every port has 5 ns each way against its clock. Both header buses are valid/ready. A header transfers
 at an edge where valid and ready are both high, and the sender must hold ``ingP_valid`` and ``ingP_hdr`` until it
 does. ``egrP_ready`` may be held low for any time. The back-pressure then reaches ingress, where ``ingP_ready``
-falls, and no header is dropped by it.
+falls on every pipe once the slices' result buffers fill, and no header is dropped by it.
 
 What the block expects of the chip
 ----------------------------------
@@ -89,8 +89,8 @@ Clocks
 ------
 
 ``clk_core`` runs at 850 MHz (1.176 ns) in functional mode and is the pipes' header clock. ``clk_reg`` runs at
-100 MHz and is asynchronous to it, with no phase relation needed. Both run at 10 ns in shift mode. Both clocks must
-run whenever either reset is asserted.
+100 MHz and is asynchronous to it, with no phase relation needed. ``clk_reg`` may run at any frequency up to that of
+``clk_core``. Both run at 10 ns in shift mode. Both clocks must run whenever either reset is asserted.
 
 The block's clock tree is built and balanced inside it. The chip delivers each clock to its pin and must place the
 logic that faces the block's ports in step with the block's port registers, which are clocked at the mean

@@ -240,13 +240,14 @@ Result codes
      - a parked fragment whose entry went stale before its first fragment arrived
    * - 6
      - DROP_EVICTED
-     - a parked fragment whose pending entry was taken by another datagram's first fragment
+     - a parked fragment whose pending entry was the victim of another datagram's first fragment
    * - 7
      - DROP_PARK_FULL
      - a non-first fragment that had to park while the slice's park store was full
    * - 8
      - DROP_NO_WAY
-     - a non-first fragment that had to park while both ways of its set held live entries of other datagrams
+     - a non-first fragment whose datagram had no entry while both ways of its set held live entries of other
+       datagrams and the victim was pending
 
 Codes 9 to 15 are never produced.
 
@@ -264,8 +265,16 @@ invalid one, except that its park queue is dropped when the way is reused. An en
 two epoch periods.
 
 Requests in one slice are decided one at a time in the order the slice accepted them, and each decision sees the
-result of every earlier one, including the one in the cycle before. The decision for a header, with "free way"
-meaning an invalid or stale way and way 0 taken when both ways qualify:
+result of every earlier one, including the one in the cycle before. A request judges staleness, and writes its
+entry's epoch, with E as it stands in the cycle before its decision (edge 7).
+
+Each set also has a recent-way bit R, 0 after reset, which names the way of the set that was used most recently.
+The other way is the set's least recently used way. The last column of the decision table gives R after each
+decision, and a sweep visit leaves it unchanged. Each decision sees R as every earlier decision left it.
+
+A *free way* is an invalid or stale way, and way 0 is taken when both ways qualify. The *victim* is chosen only when
+the key has no live entry and both ways hold live entries of other datagrams. It is the least recently used way,
+whether its entry is pending or resolved. The decision for a header:
 
 .. list-table::
    :header-rows: 1
@@ -274,47 +283,62 @@ meaning an invalid or stale way and way 0 taken when both ways qualify:
      - table state for its key
      - action
      - result
+     - R afterwards
    * - first
      - resolved or pending entry, not stale
-     - rewrite the entry as resolved with this header's PSID and epoch E; a pending entry's queue is released
+     - rewrite the entry as resolved with this header's PSID and epoch E, and release a pending entry's queue
      - FIRST or NO_RULE
+     - the entry's way
    * - first
      - no entry, a free way
      - write a resolved entry there
      - FIRST or NO_RULE
+     - that way
    * - first
      - no entry, no free way
-     - evict: a resolved way before a pending one, else the older epoch, else way 0; an evicted pending entry's
-       queue is dropped with DROP_EVICTED
+     - write a resolved entry over the victim, and drop an evicted pending entry's queue with DROP_EVICTED
      - FIRST or NO_RULE
+     - the victim's way
    * - non-first
      - resolved entry
      - none
      - HIT, or NO_RULE where the first fragment's rule was unusable
+     - the entry's way
    * - non-first
      - pending entry
      - park, or drop when the park store is full
      - none yet, or DROP_PARK_FULL
+     - the entry's way
    * - non-first
      - no entry, a free way, a free park slot
-     - write a pending entry and park
+     - write a pending entry there and park
      - none yet
+     - that way
    * - non-first
-     - no entry, a free way, no free park slot
+     - no entry, no free way, the victim resolved, a free park slot
+     - write a pending entry over the victim and park, with no job for the resolved entry it replaces
+     - none yet
+     - the victim's way
+   * - non-first
+     - no entry, a free way or a resolved victim, no free park slot
      - none
      - DROP_PARK_FULL
+     - unchanged
    * - non-first
-     - no entry, no free way
+     - no entry, no free way, the victim pending
      - none
      - DROP_NO_WAY
+     - unchanged
    * - unfragmented
      - any
      - none
      - UNFRAGMENTED or NO_RULE
+     - unchanged
 
-When a free way that is taken holds a stale pending entry, that entry's queue is dropped with DROP_AGED. A park
-onto an existing pending entry changes only its queue head and keeps its stored epoch, so a pending datagram lives
-one to two epoch periods from the park that created its entry.
+A new pending entry is written with epoch E and the fragment's park slot as its queue head. When a free way that is
+taken holds a stale pending entry, that entry's queue is dropped with DROP_AGED. A park onto an existing pending entry
+changes only its queue head and keeps its stored epoch, so a pending datagram lives one to two epoch periods from the
+park that created its entry.
 
 Park store and queues
 ---------------------
@@ -333,12 +357,14 @@ Sweeper and epoch
 The sweeper visits one set in every SWEEP_INTERVAL cycles, sets 0 to 255 in turn, and invalidates each stale way it
 finds, dropping a pending way's queue with DROP_AGED. A visit uses a cycle in which the slice accepts no request. If
 its window of SWEEP_INTERVAL cycles has offered no such cycle by its last cycle, the slice holds ``req_ready`` low for
-one cycle to make one. A lone header in an otherwise idle slice therefore never waits for the sweeper. After
-EPOCH_PASSES complete passes over the 256 sets, E increments modulo 16. Every entry is visited between two epoch
-steps, so the 4-bit epoch cannot alias. Visits go on while the slice is back-pressured, so an epoch period is
-256 x SWEEP_INTERVAL x EPOCH_PASSES cycles. Only a job queue that stays full for a whole window loses that window's
-visit, and the period then grows by one window. A write of SWEEP_INTERVAL or EPOCH_PASSES applies from the next
-window or pass.
+one cycle to make one. A lone header in an otherwise idle slice therefore never waits for the sweeper. E increments
+modulo 16 with the visit that completes a pass, once the passes completed since the last step, that one included,
+reach EPOCH_PASSES. That visit already judges with the new E. Every entry is visited between two epoch steps, so the
+4-bit epoch cannot alias. Visits go on while the slice is back-pressured, so an epoch period is
+256 x SWEEP_INTERVAL x EPOCH_PASSES cycles. A job queue that stays full for a whole window costs that window's visit,
+and the period then grows by one window. A write of SWEEP_INTERVAL takes effect in the window in progress, and a
+window that has already run that long ends at once without a forced slot. A write of EPOCH_PASSES counts the passes
+completed since the last step.
 
 Throughput and latency
 ----------------------
@@ -346,9 +372,10 @@ Throughput and latency
 Each pipe accepts at most one header a cycle, and each slice decides at most one header a cycle. On egress,
 ``egrP_valid`` and ``egrP_hdr`` stay unchanged while ``egrP_valid`` is high and ``egrP_ready`` is low. An idle pipe
 holds ``ingP_ready`` high, so a lone header is accepted in the cycle it is offered. A header that meets
-no contention (every queue on its path empty, no drain or sweep slot on its slice, no register access, egress ready) is
-accepted at edge 0 and presented on egress with ``egrP_valid`` high from edge 9, so that it transfers at edge 10. The
-block never holds a header back by more than these ten stages when nothing competes with it.
+no contention (every queue on its path empty, no drain or sweep slot on its slice, no rule access, egress ready) is
+accepted at edge 0 and presented on egress with ``egrP_valid`` high from edge 9, so that it transfers at edge 10. A
+slice register access holds back no pipe. The block never holds a header back by more than these ten stages when
+nothing competes with it.
 
 Ordering
 --------
@@ -430,12 +457,12 @@ Register map
      - SWEEP_INTERVAL
      - RW
      - 1024
-     - bits 15:0, cycles between sweep visits of slice s; a write below 16 stores 16
+     - bits 15:0, cycles between sweep visits of slice s; a write whose bits 15:0 are below 16 stores 16
    * - 0x1000 + 0x100s + 0x04
      - EPOCH_PASSES
      - RW
      - 4
-     - bits 7:0, sweep passes per epoch step; a write of 0 stores 1
+     - bits 7:0, sweep passes per epoch step; a write whose bits 7:0 are 0 stores 1
    * - 0x1000 + 0x100s + 0x08
      - EPOCH
      - RO
@@ -462,13 +489,14 @@ Register map
      - 0
      - results of slice s with codes 5 to 8, modulo 2^32
 
-Unused bits read 0. The minimum sweep rate (SWEEP_INTERVAL = 0xFFFF) is the idle state that the power figures assume.
+Unused bits read 0. RESULT_COUNT and DROP_COUNT count a result as it leaves the slice. The minimum sweep rate
+(SWEEP_INTERVAL = 0xFFFF) is the idle state that the power figures assume.
 
 Resets
 ------
 
 Both resets are asserted asynchronously at the pins and released synchronously inside, through two-flop synchronizers
-in their own domains. In test mode the synchronizers are bypassed.
+in their own domains. In test mode the synchronizers are bypassed, so a reset pin acts at the next edge of its clock.
 
 .. list-table::
    :header-rows: 1
@@ -477,11 +505,13 @@ in their own domains. In test mode the synchronizers are bypassed.
      - effect
    * - ``rst_core_n`` low
      - every core-domain flop is reset: headers in flight and parked are lost without egress, the slice registers
-       and counters return to their reset values, E returns to 0
+       and counters return to their reset values, E returns to 0. A register read in progress returns either the
+       word from before the reset or the word after the walks
    * - ``rst_core_n`` rises
      - each slice clears its table (128 cycles) and the top clears its rule tables (256 cycles); ``ingP_ready`` stays
-       low and register accesses wait until both walks are done. Every rule and every table entry is then invalid,
-       whatever the memories held before the reset, so a lookup of any key misses until the key is inserted
+       low and register accesses wait until both walks are done. ``ingP_ready`` rises 259 or 260 ``clk_core`` edges
+       after ``rst_core_n`` rises. Every rule and every table entry is then invalid, whatever the memories held
+       before the reset, so a lookup of any key misses until the key is inserted
    * - ``rst_reg_n`` low
      - the register side returns to idle with ``reg_ack`` low; an access in progress is abandoned, and a write takes
        effect only if the core side had started it. The core side, traffic and tables are unaffected
@@ -574,7 +604,7 @@ other side.
    * - ``csr_ready``
      - out
      - 1
-     - the table's clearing walk is done; low from reset until then
+     - the table's clearing walk is done; low from reset until then, and high 130 cycles after ``rst_n`` rises
 
 One register access is outstanding at a time. A request that is accepted at edge t gives its result in the slice's
 output register at edge t + 3 at the earliest, which is edge 7 of the block's pipeline for a request taken at edge 4.
@@ -593,9 +623,9 @@ Request (``req_data``):
    * - 97:96
      - kind: 0 first, 1 non-first, 2 unfragmented
    * - 113:98
-     - PSID (first and unfragmented)
+     - PSID (first and unfragmented; ignored for non-first)
    * - 114
-     - rule usable
+     - rule usable (first and unfragmented; ignored for non-first)
    * - 116:115
      - arrival pipe
    * - 129:117

@@ -198,7 +198,7 @@ spare stage.
      - spine, east
 
 A header that meets no contention therefore transfers at edge 10. Contention means a non-empty crossbar queue, a
-drain or a forced sweep slot on its slice, a credit stall, a register access or egress held low. The testbench
+drain or a forced sweep slot on its slice, a credit stall, a rule access or egress held low. The testbench
 measures the bound on the RTL and on both netlists.
 
 The rule table's read data is valid only in the cycle after the edge that sampled the address, and the PSID logic at
@@ -219,6 +219,22 @@ The rebank adds no cycle. The set is known from ``req_data`` when the request is
 selected bank's four macros get a read enable at edge 5 (the other bank stays idle, which saves power), and the bank
 select reaches the read-data mux from a flop. The one new gate level in the read cycle is that 2:1 mux, and the read
 cycle still fits (see `Sizes and margins`_).
+
+The replacement rule keeps the most recently used datagrams of a set. Each set has a recent-way bit, which every
+decision that uses a way of the set writes with that way. The victim is the way that the bit does not name, the least
+recently used, whatever its state. A first fragment with no entry and no free way always takes the victim. A
+non-first fragment in that case claims the victim and parks when the victim is resolved, and is dropped with
+DROP_NO_WAY when it is pending. The victim's datagram has then gone unused for longer than the other way's, so a
+datagram in flight is never given up while the other way holds one that nothing has used since before it began. A
+pending entry whose first fragment has passed, or will never come, keeps its way only until another datagram's first
+fragment finds it least recently used. The decision table of :doc:`interface` gives the rule in full.
+
+The 256 recent-way bits of a slice are flops beside the table, not bits of the macros. A decision writes its set's bit
+one cycle after it is made. A request reads its set's bit in the queue-search stage, a stage early, and registers it
+at edge 6 beside the hit and way. The bit then lacks the decisions of the two requests ahead, so the decision stage
+takes the way of the newer of them that was for the same set and used a way, as it does with their table updates.
+The bit adds no gate to the path from the macros to the hit and way flops, and the table read cycle takes no added
+cycle.
 
 The read ports serve lookups and sweep visits. Each way's write ports take one update a cycle, which writes both halves
 of one bank at one address, and a sweep update can write both ways at once. Write masks are tied high. A read of an
@@ -251,9 +267,10 @@ mutant inside them cannot be caught by any test.
 
 A lookup searches the queue before the two requests ahead of it have been decided. The decision stage (edge 7)
 therefore compares its set with the updates decided after its own search, which are those of the two requests ahead
-of it, and redoes the hit test and the victim choice against them. Sweep steps pass through the same check. Without
-it, a fragment one or two cycles behind its first fragment misses the insert, two back-to-back first fragments fill
-both ways with one key, and two non-first fragments of one pending datagram link to the same old head.
+of it, and redoes the hit test and the victim choice against them, with the recent-way bit corrected as above. Sweep
+steps pass through the same check. Without it, a fragment one or two cycles behind its first fragment misses the
+insert, two back-to-back first fragments fill both ways with one key, and two non-first fragments of one pending
+datagram link to the same old head.
 
 The decision for a request follows the decision table of :doc:`interface` and produces at most one table update, one
 park, one job and one result.
@@ -315,7 +332,8 @@ is created by the decision that makes the queue due:
 
 The way is overwritten in the same table update that creates the job. A first fragment can therefore always be
 inserted, even into a set whose ways both hold parked fragments, and its insert is visible to the next fragment of its
-datagram on the next cycle. The job queue is covered by the credit above.
+datagram on the next cycle. A non-first fragment that claims a resolved way creates no job, because a resolved entry
+has no queue. The job queue is covered by the credit above.
 
 The drain engine takes jobs in the order they became due and walks each queue one fragment a cycle. For each fragment
 it reads the descriptor, frees the slot and sends a result with the job's key, PSID and code to the result buffer.
@@ -780,8 +798,10 @@ The macro models in ``sim/`` load their whole array with random words, or with a
 The ``resets`` run does so in every core reset and the ``registers`` run in its power-up reset, once the reset has taken
 hold, so the clearing walks start from an arbitrary memory state. After the power-up reset and the two core resets in
 traffic, the ``resets`` run offers an unfragmented header over each of the 256 rules, which must all give NO_RULE.
-After the power-up reset and the reset from all ones it also sends two datagrams into every set of every slice, whose non-first fragments must hit, so a
-way that the walk left valid shows as an eviction or a DROP_NO_WAY.
+After the power-up reset and the reset from all ones it also sends two datagrams into every set of every slice, whose
+non-first fragments must hit. A way that the walk left live and not resolved, as every way of a memory of all ones
+would be, takes a way from them, so one of their non-first fragments does not hit. A live resolved way left by the walk
+is replaced as the least recently used way of its set without a miss, so this probe does not show it.
 
 Open items
 ----------
