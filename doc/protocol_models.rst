@@ -11,33 +11,38 @@ size at which requests collide: one set, two ways, three datagrams and two park 
 - ``model/fpr_pipeline.m`` runs the slice cycle by cycle from edge 4 to edge 7, with the macros' read latency and every
   buffer between the decision stage and the ports.
 
-``make model`` builds and runs both with two threads. It compiles the generated C with ``-O2 -mcx16`` and stops each
+``make model`` builds and runs both with four threads. It compiles the generated C with ``-O2 -mcx16`` and stops each
 run after 300 s. A run fails on an error, a deadlock, a time-out or a cover that is never reached. ``make -C model
-model-norecheck`` runs the pipeline without the decision-stage recheck and passes only if rumur reports the missed
-update.
+model-norecheck`` runs the pipeline without the decision-stage recheck and again without the correction of the
+recent-way bit, and passes only if rumur reports the missed decision in both.
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - states
-     - time on two threads
+     - time on four threads
      - result
    * - ``fpr_messages.m``
-     - 174,280
-     - 7 s
+     - 375,820
+     - 11 s
      - no error, every cover reached
    * - ``fpr_pipeline.m``
-     - 1,379,215
-     - 119 s
+     - 2,173,992
+     - 161 s
      - no error, every cover reached
    * - ``fpr_pipeline.m`` without the recheck
-     - 362
+     - 206
+     - under 1 s
+     - fails, "decision misses an earlier decision"
+   * - ``fpr_pipeline.m`` without the recent-way correction
+     - 4,764
      - under 1 s
      - fails, "decision misses an earlier decision"
 
 Rumur's symmetry reduction over the three datagrams is heuristic, so the state counts move by about 10% when the rules
-are reordered.
+are reordered. The recent-way bit doubles the states in which both ways are live, since the victim depends on it
+there. The pipeline model's liveness proof runs on one thread and takes about two thirds of its time.
 
 Checks
 ------
@@ -61,8 +66,8 @@ into a full queue.
 The pipeline model adds these checks.
 
 - Every decision sees every earlier one. The view that the decision stage uses (edge 5 search, then the recheck) must
-  equal the table as all earlier decisions left it. With this check the pipeline takes exactly the decisions of the
-  message model, in slice order.
+  equal the table as all earlier decisions left it, and a victim choice must read the recent-way bit as all earlier
+  decisions left it. With this check the pipeline takes exactly the decisions of the message model, in slice order.
 - No table update is lost. The newest write to each way, in the write register, the queue or the macro, always equals
   the table as the decisions left it.
 - No buffer overflows (result buffer, update queue, park-write buffer, job queue), so nothing is lost while
@@ -78,6 +83,12 @@ Every property was seen to fail once on a deliberately broken copy of its model.
      - error
    * - no decision-stage recheck
      - decision misses an earlier decision
+   * - recent-way bit read at edge 6 with no correction
+     - decision misses an earlier decision
+   * - recent-way bit corrected by the newer of the two decisions ahead only
+     - decision misses an earlier decision
+   * - a non-first fragment claims the victim when it is pending
+     - a park slot belongs to exactly one queue
    * - lookup search leaves out the write in flight
      - the search reads a macro word whose write is still to come (left undefined in the model)
    * - credit without the reserve for the request that ``req_ready`` admits
@@ -101,6 +112,8 @@ One rule is one rising edge of ``clk_core``, with the request offered and ``res_
 - Edge 5 captures the macro data (a word written at the same edge returns its old value) and the search, which lays
   the write register and then the queue entries, oldest first, over the macro data.
 - Edge 6 registers each way's stale check beside the compare, with the epoch of that cycle.
+- Edge 6 also reads the set's recent-way bit from its register. A decision writes that register a cycle after it is
+  made, so the bit lacks the decisions of the two cycles before. Their writes are laid over it, the newer last.
 - Edge 7 decides. The two updates decided after the request's search replace its view of the ways that they wrote,
   and the hit test, the stale check and the victim choice are redone for those ways. Sweep visits take the same path.
 - The decision's update goes to the write register when the queue is empty and otherwise joins the queue. A sweep
@@ -142,6 +155,13 @@ These reductions were chosen so that both models finish well inside five minutes
   needs no tag.
 - Copies that no later step reads are left undefined: a macro word with a write still to come, a stage's view of a way
   that a younger decision wrote, and a recent update that no stage will recheck against.
+- The recent-way bit and its copies are left undefined while a way is invalid or stale, because a victim choice reads
+  the bit only when both ways are live and a way becomes live only through a write that sets it. The pipeline model
+  keeps a stale way's bit while a lookup in stage 6 may have compared before the epoch step. Rumur stops on any read of an
+  undefined value, so a copy dropped while still needed shows as an error.
+- The pipeline model lays the two recent-way writes over the bit at the edge at which it is read, where both are
+  already known, not a cycle later in the decision stage. The decision sees the same value. A write with no lookup in
+  stage 5 enters the register at once, since nothing can read the register before the hardware writes it.
 - The update queue, result buffer, park-write buffer and job queue each have four entries in the pipeline model. Four
   is the least that lets three requests in flight and a fourth be admitted.
 
@@ -153,6 +173,8 @@ What the models leave out
 - The clearing walk, resets, register accesses and changes of ``SWEEP_INTERVAL`` or ``EPOCH_PASSES``.
 - A full park store at 256 slots. The models fill their two slots, which exercises the same DROP_PARK_FULL path.
 - Throughput. The models check that nothing waits forever, not how long it waits.
+- Which datagrams the replacement rule keeps. The models check that every decision of the rule keeps the properties
+  above, and that the pipeline makes the same decisions, but not how often a datagram in flight is given up.
 
 Findings
 --------
@@ -172,6 +194,17 @@ the write port in its own decision slot, and every decision writes at most one s
 meets two writes. The pipeline model proves this as an invariant. Outside the clearing walk the queue is therefore a
 write register with a search, and ``PUQ_DEPTH`` matters only through its credit term. That term needs at least four
 entries so that requests can arrive on consecutive cycles.
+
+Without the correction of the recent-way bit the pipeline fails as well. A victim choice one or two cycles behind a
+decision that used a way of its set then reads the bit from before that decision. In the shortest port-level form,
+datagram 1 parks, datagram 0's first fragment takes the other way, and datagram 2's non-first fragment follows one or
+two cycles later. It must find datagram 1's pending way least recently used and leave with DROP_NO_WAY. With the stale
+bit it claims datagram 0's way and parks, and datagram 0's next fragment then misses. ``model_evict_parked.case``
+sends the one-cycle form of this at the ports for a first fragment.
+
+Under the rule a first fragment evicts a pending entry while the other way holds a resolved one, and a non-first
+fragment is dropped with DROP_NO_WAY while the other way is resolved, whenever the pending way is the least recently
+used. Both models reach these decisions, and every property holds.
 
 An epoch step between a request's compare and its decision is reached and harms nothing. The request decides with the
 epoch of its compare cycle, and a sweep visit behind it sees its update through the recheck.
@@ -197,7 +230,6 @@ The specification leaves these open, and both models and the testbench cases ass
 - A sweep invalidation takes the table's write port ahead of the queue, and the lookup search covers the write register
   as well as the queue.
 - Each way's stale check is registered at edge 6 with the epoch of that cycle.
-- When both ways are live and neither is preferred by state, the older epoch is evicted, and way 0 when both are equal.
 - Order is defined at the slice's result port. A first fragment and the fragments it releases may leave on different
   pipes, and a held egress on one of them can then reorder them at the block's ports.
 
@@ -206,8 +238,9 @@ Testbench cases
 
 Each counterexample that needs no sweep at a chosen cycle, and each corner that the models show matters, is a case in
 ``tests/cases/``. All the datagrams of one case hash to one set, and every parked fragment is released or dropped by a
-first fragment, so no case waits for an epoch to pass. The sweep-visit counterexample needs a visit at a chosen cycle,
-which a case cannot ask for, and the aging run covers it.
+first fragment, so no case waits for an epoch to pass. The testbench sends that first fragment for each datagram that a
+case leaves parked. The sweep-visit counterexample needs a visit at a chosen cycle, which a case cannot ask for, and the
+aging run covers it.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +258,9 @@ which a case cannot ask for, and the aging run covers it.
      - a first fragment and its repeat behind two parks of their own datagram
      - two RELEASED once, FIRST twice, two HIT
    * - ``model_evict_parked.case``
-     - a first fragment into a set whose ways both hold parked fragments
-     - DROP_EVICTED for way 0's fragment, FIRST, HIT on the next cycle, RELEASED for way 1, then DROP_NO_WAY
+     - a first fragment into a set whose ways both hold parked fragments, one cycle after the second park
+     - DROP_EVICTED for way 0's fragment, FIRST, HIT on the next cycle, RELEASED for way 1, then datagram 0's
+       fragment claims way 0 and parks until the testbench's first fragment releases it
    * - ``model_drain_reads_park_buffer.case``
      - a park during another queue's drain, then its first fragment at once
      - three RELEASED, two FIRST, read from the park-write buffer
@@ -234,5 +268,6 @@ which a case cannot ask for, and the aging run covers it.
      - the same with egress held for 40 cycles and a third datagram behind
      - every fragment leaves once after the hold
 
-On the current RTL and testbench, a scratch run of the bench's ``cases`` test that lists only these six files passes,
-with 34 headers accepted and 34 returned (FIRST 13, HIT 6, RELEASED 13, DROP_EVICTED 1, DROP_NO_WAY 1).
+Under the decision table, the six cases give 35 results, counting the first fragment that the testbench sends for
+datagram 0 of ``model_evict_parked.case``: FIRST 14, HIT 6, RELEASED 14 and DROP_EVICTED 1. These counts were worked
+out from the decision table. The six cases have not been run alone on the RTL with the recent-way bit.

@@ -1,6 +1,6 @@
 BUILD   := ../build/model
 RUMUR   := rumur
-THREADS := 2
+THREADS := 4
 CC      := gcc
 CFLAGS  := -std=c11 -O2 -mcx16
 LDLIBS  := -lpthread
@@ -34,20 +34,31 @@ $(BUILD)/%.pass: $(BUILD)/%.verifier
 	grep "states, " $(BUILD)/$*.log > $@
 	cat $@
 
-# EXPECTED FAILURE
-# Without the decision-stage recheck a lookup misses the update decided one
-# or two cycles ahead of it. This target passes only when rumur reports that.
+# EXPECTED FAILURES
+# Without the decision-stage recheck, or without the correction of the
+# recent-way bit by the decision one ahead, a lookup misses an earlier
+# decision. This target passes only when rumur reports that for both copies.
 $(BUILD)/fpr_pipeline_norecheck.m: fpr_pipeline.m | $(BUILD)
 	sed 's/^  RECHECK: true; /  RECHECK: false;/' $< > $@
 	grep -q "^  RECHECK: false;" $@
 
+$(BUILD)/fpr_pipeline_no_way_recheck.m: fpr_pipeline.m | $(BUILD)
+	sed 's/^  WAY_RECHECK: true; /  WAY_RECHECK: false;/' $< > $@
+	grep -q "^  WAY_RECHECK: false;" $@
+
 $(BUILD)/fpr_pipeline_norecheck.c: $(BUILD)/fpr_pipeline_norecheck.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
-model-norecheck: $(BUILD)/fpr_pipeline_norecheck.verifier
-	! timeout $(LIMIT) $< > $(BUILD)/fpr_pipeline_norecheck.log 2>&1
+$(BUILD)/fpr_pipeline_no_way_recheck.c: $(BUILD)/fpr_pipeline_no_way_recheck.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+model-norecheck: $(BUILD)/fpr_pipeline_norecheck.verifier $(BUILD)/fpr_pipeline_no_way_recheck.verifier
+	! timeout $(LIMIT) $(BUILD)/fpr_pipeline_norecheck.verifier > $(BUILD)/fpr_pipeline_norecheck.log 2>&1
 	grep -q "decision misses an earlier decision" $(BUILD)/fpr_pipeline_norecheck.log
 	@echo "fpr_pipeline without the recheck fails as expected"
+	! timeout $(LIMIT) $(BUILD)/fpr_pipeline_no_way_recheck.verifier > $(BUILD)/fpr_pipeline_no_way_recheck.log 2>&1
+	grep -q "decision misses an earlier decision" $(BUILD)/fpr_pipeline_no_way_recheck.log
+	@echo "fpr_pipeline without the recent-way correction fails as expected"
 
 clean:
 	rm -rf $(BUILD)

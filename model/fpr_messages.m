@@ -61,6 +61,7 @@ type
 -- STATE
 var
   table: array [Way] of Entry;
+  recent_way: Way;      -- the way of the set used most recently
   store: array [Slot] of ParkSlot;
   park_writes: array [0..PARK_WRITE_DEPTH-1] of ParkWrite;
   park_write_count: 0..PARK_WRITE_DEPTH;
@@ -77,6 +78,16 @@ var
 function Live(w: Way): boolean;
 begin
   return table[w].state != INVALID & table[w].age < 2;
+end;
+
+-- A victim choice reads the recent-way bit only when both ways are live,
+-- and a way becomes live only through a write that also sets the bit, so it
+-- is left undefined otherwise to keep one state per table content.
+procedure ForgetRecentWay();
+begin
+  if !(Live(0) & Live(1)) then
+    undefine recent_way;
+  end;
 end;
 
 function FreeSlot(): SlotOrNone;
@@ -209,6 +220,7 @@ end;
 
 -- DECISION
 -- One request, decided against the table as every earlier request left it.
+
 procedure Decide(f: Instance; first: boolean);
 var
   match: WayOrNone;
@@ -248,25 +260,22 @@ begin
       DropIfPending(free, JOB_DROP_AGED);
       victim := free;
     else
-      if table[0].state = RESOLVED & table[1].state = PENDING then
-        victim := 0;
-      elsif table[1].state = RESOLVED & table[0].state = PENDING then
-        victim := 1;
-      elsif table[1].age > table[0].age then
-        victim := 1;
-      else
-        victim := 0;
-      end;
+      victim := 1 - recent_way;
       if table[victim].state = PENDING then
+        if table[1 - victim].state = RESOLVED then
+          cover "first fragment evicts a pending way before a resolved one" true;
+        end;
         cover "first fragment evicts a pending way" true;
       end;
       DropIfPending(victim, JOB_DROP_EVICTED);
     end;
     WriteEntry(victim, RESOLVED, f.datagram);
     table[victim].psid := f;
+    recent_way := victim;
 
   elsif match != WAY_COUNT & table[match].state = RESOLVED then
     CheckPsid(f, table[match].psid);
+    recent_way := match;
 
   elsif match != WAY_COUNT then
     -- pending, so the fragment goes to the front of the queue
@@ -277,19 +286,43 @@ begin
       Allocate(slot, f, table[match].head);
       table[match].head := slot;
     end;
+    recent_way := match;
 
-  elsif free = WAY_COUNT then
-    cover "no way for a non-first fragment" true;
-
-  elsif slot != SLOT_COUNT then
-    if table[free].state = PENDING then
-      cover "non-first fragment reuses a stale pending way" true;
+  elsif free != WAY_COUNT then
+    if slot != SLOT_COUNT then
+      if table[free].state = PENDING then
+        cover "non-first fragment reuses a stale pending way" true;
+      end;
+      DropIfPending(free, JOB_DROP_AGED);
+      Allocate(slot, f, SLOT_COUNT);
+      WriteEntry(free, PENDING, f.datagram);
+      table[free].head := slot;
+      recent_way := free;
     end;
-    DropIfPending(free, JOB_DROP_AGED);
-    Allocate(slot, f, SLOT_COUNT);
-    WriteEntry(free, PENDING, f.datagram);
-    table[free].head := slot;
+
+  else
+    -- no entry, no free way
+    victim := 1 - recent_way;
+    if table[victim].state = PENDING then
+      if table[1 - victim].state = RESOLVED then
+        cover "no way while the other way is resolved" true;
+      end;
+      cover "no way for a non-first fragment" true;
+    elsif slot = SLOT_COUNT then
+      cover "park store full for a claim" true;
+    else
+      -- A resolved entry has no queue, so the claim overwrites it without a job.
+      if table[1 - victim].state = PENDING then
+        cover "claim while the other way is pending" true;
+      end;
+      cover "non-first fragment claims a resolved way" true;
+      Allocate(slot, f, SLOT_COUNT);
+      WriteEntry(victim, PENDING, f.datagram);
+      table[victim].head := slot;
+      recent_way := victim;
+    end;
   end;
+  ForgetRecentWay();
 end;
 
 -- START
@@ -299,6 +332,7 @@ begin
     undefine table[w];
     table[w].state := INVALID;
   end;
+  undefine recent_way;
   for s: Slot do
     undefine store[s];
     store[s].phase := FREE;
@@ -445,6 +479,7 @@ begin
       table[w].age := table[w].age + 1;
     end;
   end;
+  ForgetRecentWay();
   for d: Datagram do
     if quiet[d] < 2 then
       quiet[d] := quiet[d] + 1;

@@ -7,6 +7,7 @@ const
   PARK_WRITE_DEPTH: 4;
   JOB_DEPTH: 4;
   RECHECK: true;        -- decision-stage recheck against the two updates ahead
+  WAY_RECHECK: true;    -- recent-way bit corrected by the two decisions ahead
 
 -- TYPES
 type
@@ -46,6 +47,7 @@ type
     first: boolean;       -- lookup only
     view: View;           -- from edge 5
     live: array [Way] of boolean;   -- stale check beside the compare, edge 6
+    recent_way: Way;      -- lookup only, read at edge 6 and corrected
   end;
 
   Descriptor: record
@@ -81,6 +83,8 @@ var
   recent: array [0..1] of Update;   -- decided one and two edges ago
 
   table: array [Way] of Entry;      -- the macros
+  recent_way: Way;                  -- the way of the set used most recently
+  recent_way_write: WayOrNone;      -- decided at the last edge, in the register at the next
   port_write: Update;               -- written at the next edge
   puq: array [0..PUQ_DEPTH-1] of QueuedUpdate;
   puq_count: 0..PUQ_DEPTH;
@@ -103,6 +107,7 @@ var
 
   -- environment and bookkeeping, not in hardware
   shadow: View;                     -- the table as every decision so far left it
+  shadow_recent_way: Way;           -- the recent-way bit as every decision so far left it
   outstanding: Outstanding;         -- accepted fragments that have not left
 
 -- ENTRIES
@@ -142,6 +147,34 @@ begin
   undefine u;
   for w: Way do
     u.write[w] := false;
+  end;
+end;
+
+-- Copies of the recent-way bit that nothing will read are left undefined to
+-- keep one state per table content. A victim choice reads the bit only when
+-- both ways are live, and a way becomes live only through a write that also
+-- sets it, so every copy is dropped while a way is invalid, or stale with no
+-- lookup in stage 6 that compared before the epoch step. A write in flight
+-- with no lookup in stage 5 enters the register at once, since no read can
+-- come before it. While one is in flight, the register's old value is always
+-- overlaid by it and is dropped.
+procedure ForgetRecentWay();
+begin
+  if recent_way_write != WAY_COUNT & stage5.kind != STAGE_LOOKUP then
+    recent_way := recent_way_write;
+    recent_way_write := WAY_COUNT;
+  end;
+  if shadow[0].state = INVALID | shadow[1].state = INVALID |
+     (!(Live(shadow[0]) & Live(shadow[1])) & stage6.kind != STAGE_LOOKUP) then
+    undefine shadow_recent_way;
+    undefine recent_way;
+    recent_way_write := WAY_COUNT;
+    if stage6.kind = STAGE_LOOKUP then
+      undefine stage6.recent_way;
+    end;
+  end;
+  if WAY_RECHECK & recent_way_write != WAY_COUNT then
+    undefine recent_way;
   end;
 end;
 
@@ -293,9 +326,21 @@ end;
 
 -- DECISION
 -- Lookup at edge 7. The view is the search result of edge 5 with the two
--- younger updates laid over it.
+-- younger updates laid over it, and the recent-way bit is the one read at
+-- edge 6 with the writes of the same two decisions laid over it.
+function Victim(var recent: Way): Way;
+begin
+  if isundefined(recent) then
+    error "decision misses an earlier decision";
+  end;
+  if recent != shadow_recent_way then
+    error "decision misses an earlier decision";
+  end;
+  return 1 - recent;
+end;
+
 procedure DecideLookup(f: Datagram; first: boolean; view: View; live: array [Way] of boolean;
-                       var update: Update);
+                       var recent: Way; var update: Update; var use: WayOrNone);
 var
   match: WayOrNone;
   free: WayOrNone;
@@ -330,16 +375,11 @@ begin
       victim := free;
       DropIfPending(view[free], JOB_DROP_AGED);
     else
-      if view[0].state = RESOLVED & view[1].state = PENDING then
-        victim := 0;
-      elsif view[1].state = RESOLVED & view[0].state = PENDING then
-        victim := 1;
-      elsif view[1].age > view[0].age then
-        victim := 1;
-      else
-        victim := 0;
-      end;
+      victim := Victim(recent);
       if view[victim].state = PENDING then
+        if view[1 - victim].state = RESOLVED then
+          cover "first fragment evicts a pending way before a resolved one" true;
+        end;
         cover "first fragment evicts a pending way" true;
       end;
       DropIfPending(view[victim], JOB_DROP_EVICTED);
@@ -350,10 +390,12 @@ begin
     update.entry[victim].key := f;
     update.entry[victim].psid := f;
     update.entry[victim].age := 0;
+    use := victim;
 
   elsif match != WAY_COUNT & view[match].state = RESOLVED then
     CheckPsid(f, view[match].psid);
     PushResult();
+    use := match;
 
   elsif match != WAY_COUNT then
     if slot = SLOT_COUNT then
@@ -366,25 +408,51 @@ begin
       update.entry[match] := view[match];
       update.entry[match].head := slot;
     end;
+    use := match;
 
-  elsif free = WAY_COUNT then
-    cover "no way for a non-first fragment" true;
-    PushResult();
-
-  elsif slot = SLOT_COUNT then
-    PushResult();
+  elsif free != WAY_COUNT then
+    if slot = SLOT_COUNT then
+      PushResult();
+    else
+      if view[free].state = PENDING then
+        cover "non-first fragment reuses a stale pending way" true;
+      end;
+      DropIfPending(view[free], JOB_DROP_AGED);
+      Park(slot, f, SLOT_COUNT);
+      update.write[free] := true;
+      update.entry[free].state := PENDING;
+      update.entry[free].key := f;
+      update.entry[free].age := 0;
+      update.entry[free].head := slot;
+      use := free;
+    end;
 
   else
-    if view[free].state = PENDING then
-      cover "non-first fragment reuses a stale pending way" true;
+    -- no entry, no free way
+    victim := Victim(recent);
+    if view[victim].state = PENDING then
+      if view[1 - victim].state = RESOLVED then
+        cover "no way while the other way is resolved" true;
+      end;
+      cover "no way for a non-first fragment" true;
+      PushResult();
+    elsif slot = SLOT_COUNT then
+      cover "park store full for a claim" true;
+      PushResult();
+    else
+      -- A resolved entry has no queue, so the claim overwrites it without a job.
+      if view[1 - victim].state = PENDING then
+        cover "claim while the other way is pending" true;
+      end;
+      cover "non-first fragment claims a resolved way" true;
+      Park(slot, f, SLOT_COUNT);
+      update.write[victim] := true;
+      update.entry[victim].state := PENDING;
+      update.entry[victim].key := f;
+      update.entry[victim].age := 0;
+      update.entry[victim].head := slot;
+      use := victim;
     end;
-    DropIfPending(view[free], JOB_DROP_AGED);
-    Park(slot, f, SLOT_COUNT);
-    update.write[free] := true;
-    update.entry[free].state := PENDING;
-    update.entry[free].key := f;
-    update.entry[free].age := 0;
-    update.entry[free].head := slot;
   end;
 end;
 
@@ -465,6 +533,9 @@ var
   view: View;
   live: array [Way] of boolean;
   update: Update;
+  view_recent_way: Way;
+  use: WayOrNone;
+  older_use: WayOrNone;
   old_jobs: 0..JOB_DEPTH;
   old_park_writes: 0..PARK_WRITE_DEPTH;
   descriptor: Descriptor;
@@ -475,6 +546,11 @@ begin
   old_jobs := job_count;
   old_park_writes := park_write_count;
 
+  -- edge 6 reads the recent-way bit ahead of this edge's decision
+  if stage5.kind = STAGE_LOOKUP & !isundefined(recent_way) then
+    stage5.recent_way := recent_way;
+  end;
+
   -- edge 5: macro address and queue search
   if stage4.kind != STAGE_EMPTY then
     for w: Way do
@@ -484,9 +560,14 @@ begin
 
   -- edge 7: decision
   ClearUpdate(update);
+  use := WAY_COUNT;
   if stage6.kind != STAGE_EMPTY then
     view := stage6.view;
     live := stage6.live;
+    undefine view_recent_way;
+    if !isundefined(stage6.recent_way) then
+      view_recent_way := stage6.recent_way;
+    end;
     if RECHECK then
       for k := 1 to 0 by -1 do
         for w: Way do
@@ -511,7 +592,7 @@ begin
       end;
     end;
     if stage6.kind = STAGE_LOOKUP then
-      DecideLookup(stage6.fragment, stage6.first, view, live, update);
+      DecideLookup(stage6.fragment, stage6.first, view, live, view_recent_way, update, use);
     else
       DecideSweep(view, live, update);
     end;
@@ -520,7 +601,18 @@ begin
         shadow[w] := update.entry[w];
       end;
     end;
+    if use != WAY_COUNT then
+      shadow_recent_way := use;
+    end;
   end;
+
+  -- recent-way register, written a cycle after its decision
+  older_use := recent_way_write;
+  if recent_way_write != WAY_COUNT then
+    recent_way := recent_way_write;
+  end;
+  recent_way_write := use;
+
   recent[1] := recent[0];
   recent[0] := update;
   for w: Way do
@@ -653,6 +745,20 @@ begin
       ClearUpdate(recent[0]);
     end;
   end;
+  -- The bit read at this edge lacks the decisions of this edge and the one
+  -- before. The decision stage lays their writes over it a cycle later, and
+  -- the model does so here, where both are known.
+  if WAY_RECHECK & stage6.kind = STAGE_LOOKUP then
+    if older_use != WAY_COUNT then
+      cover "recent way taken from the decision two ahead" true;
+      stage6.recent_way := older_use;
+    end;
+    if use != WAY_COUNT then
+      cover "recent way taken from the decision one ahead" true;
+      stage6.recent_way := use;
+    end;
+  end;
+  ForgetRecentWay();
   ClearStage(stage4);
   inject := sweep & !accept & job_count + Lookups() + 2 * Sweeps() + 2 <= JOB_DEPTH;
   if accept then
@@ -718,6 +824,9 @@ begin
     undefine shadow[w];
     shadow[w].state := INVALID;
   end;
+  undefine recent_way;
+  recent_way_write := WAY_COUNT;
+  undefine shadow_recent_way;
   ClearUpdate(port_write);
   undefine puq;
   puq_count := 0;
@@ -823,6 +932,7 @@ begin
       Older(puq[k].entry);
     end;
   end;
+  ForgetRecentWay();
 
 end;
 

@@ -158,14 +158,29 @@ package fpr_ref_pkg;
     bit usable;
     longint written_lo;
     longint written_hi;
+    longint used;  // last decision that set the recent-way bit to this entry
     int set;
     int way;
     int unsigned parked[$];
   endclass
 
+  // A LIVE ENTRY REPLACED BY ANOTHER DATAGRAM
+  class fpr_replacement;
+    int slice;
+    int set;
+    longint cycle;
+    logic [87:0] lost_key;
+    int lost_state;
+    logic [87:0] kept_key;
+    int kept_state;
+    longint kept_used;
+    logic [87:0] new_key;
+  endclass
+
   class fpr_slice_model;
     int index;
     fpr_way ways[256][2];
+    bit recent[256];  // way of each set used most recently
     int parked_count;
     int leaving_count;
     longint due_next;
@@ -197,6 +212,7 @@ package fpr_ref_pkg;
           ways[set][way].set = set;
           ways[set][way].way = way;
         end
+        recent[set] = 0;
       end
       parked_count = 0;
       leaving_count = 0;
@@ -288,6 +304,8 @@ package fpr_ref_pkg;
     longint accepted_total;
     longint egress_total;
     int unsigned code_count[16];
+    bit log_replacements;
+    fpr_replacement replacements[$];
 
     function new();
       for (int s = 0; s < 4; s++) begin
@@ -309,6 +327,7 @@ package fpr_ref_pkg;
       accepted_total = 0;
       egress_total = 0;
       lost_until = -1;
+      log_replacements = 0;
       for (int c = 0; c < 16; c++) code_count[c] = 0;
       clear_order();
     endfunction
@@ -466,6 +485,7 @@ package fpr_ref_pkg;
       entry.usable = usable;
       entry.written_lo = writer.accepted;
       entry.written_hi = writer.accepted + margin;
+      entry.used = writer.accepted;
       entry.set = set;
       entry.way = way;
       s.ways[set][way] = entry;
@@ -533,22 +553,30 @@ package fpr_ref_pkg;
       return -1;
     endfunction
 
-    // victim when both ways hold live entries of other datagrams
+    // the least recently used way, taken only when both ways hold live entries of other datagrams
     function int victim_way(fpr_slice_model s, int set);
-      fpr_way zero;
-      fpr_way one;
-      longint fewest;
-      longint most;
-      zero = s.ways[set][0];
-      one = s.ways[set][1];
-      if (zero.state == STATE_RESOLVED && one.state == STATE_PENDING) return 0;
-      if (zero.state == STATE_PENDING && one.state == STATE_RESOLVED) return 1;
-      // steps from way 0's write to way 1's write; positive means way 0 is older
-      s.steps_between(zero.written_lo, zero.written_hi, one.written_lo, one.written_hi, fewest, most);
-      if (fewest >= 0) return 0;
-      if (most < 0) return 1;
-      ambiguous($sformatf("slice %0d set %0d: victim between ways of unknown relative epoch", s.index, set));
-      return 0;
+      return s.recent[set] ? 0 : 1;
+    endfunction
+
+    function void use_way(fpr_slice_model s, int set, int way, fpr_fragment fragment);
+      s.recent[set] = (way == 1);
+      s.ways[set][way].used = fragment.accepted;
+    endfunction
+
+    function void replaced(fpr_slice_model s, int set, int way, fpr_fragment fragment);
+      fpr_replacement record;
+      if (!log_replacements) return;
+      record = new();
+      record.slice = s.index;
+      record.set = set;
+      record.cycle = fragment.accepted;
+      record.lost_key = s.ways[set][way].key;
+      record.lost_state = s.ways[set][way].state;
+      record.kept_key = s.ways[set][1 - way].key;
+      record.kept_state = s.ways[set][1 - way].state;
+      record.kept_used = s.ways[set][1 - way].used;
+      record.new_key = fragment.header[87:0];
+      replacements.push_back(record);
     endfunction
 
     function void decide(fpr_fragment fragment);
@@ -564,6 +592,7 @@ package fpr_ref_pkg;
       int live;
       int way;
       int room;
+      bit claimed;
       fpr_way entry;
       s = slices[fragment.slice];
       key = fragment.header[87:0];
@@ -610,11 +639,13 @@ package fpr_ref_pkg;
           if (entry.state == STATE_PENDING)
             queue_due(s, entry, usable ? CODE_RELEASED : CODE_NO_RULE, usable ? psid : 16'h0, fragment.tag, 0);
           void'(write_way(s, fragment.set, live, STATE_RESOLVED, key, usable ? psid : 16'h0, usable, fragment));
+          use_way(s, fragment.set, live, fragment);
           return;
         end
         way = free_way(age);
         if (way < 0) begin
           way = victim_way(s, fragment.set);
+          replaced(s, fragment.set, way, fragment);
           entry = s.ways[fragment.set][way];
           if (entry.state == STATE_PENDING) queue_due(s, entry, CODE_DROP_EVICTED, 16'h0, 0, 0);
         end else begin
@@ -622,12 +653,14 @@ package fpr_ref_pkg;
           if (entry.state == STATE_PENDING) queue_due(s, entry, CODE_DROP_AGED, 16'h0, 0, 0);
         end
         void'(write_way(s, fragment.set, way, STATE_RESOLVED, key, usable ? psid : 16'h0, usable, fragment));
+        use_way(s, fragment.set, way, fragment);
         return;
       end
 
       // NON-FIRST FRAGMENT
       if (live >= 0) begin
         entry = s.ways[fragment.set][live];
+        use_way(s, fragment.set, live, fragment);
         if (entry.state == STATE_RESOLVED) begin
           result_now(fragment, entry.usable ? CODE_HIT : CODE_NO_RULE, entry.usable ? entry.psid : 16'h0);
           return;
@@ -639,10 +672,17 @@ package fpr_ref_pkg;
         else park(s, entry, fragment);
         return;
       end
+
+      // no entry: a free way, else the victim if it is resolved
+      claimed = 0;
       way = free_way(age);
       if (way < 0) begin
-        result_now(fragment, CODE_DROP_NO_WAY, 16'h0);
-        return;
+        way = victim_way(s, fragment.set);
+        if (s.ways[fragment.set][way].state != STATE_RESOLVED) begin
+          result_now(fragment, CODE_DROP_NO_WAY, 16'h0);
+          return;
+        end
+        claimed = 1;
       end
       room = park_room(s);
       if (room < 0) ambiguous($sformatf("header %08x parks while slice %0d park store may be full", fragment.tag,
@@ -652,8 +692,10 @@ package fpr_ref_pkg;
         return;
       end
       entry = s.ways[fragment.set][way];
-      if (entry.state == STATE_PENDING) queue_due(s, entry, CODE_DROP_AGED, 16'h0, 0, 0);
+      if (claimed) replaced(s, fragment.set, way, fragment);
+      else if (entry.state == STATE_PENDING) queue_due(s, entry, CODE_DROP_AGED, 16'h0, 0, 0);
       entry = write_way(s, fragment.set, way, STATE_PENDING, key, 16'h0, 0, fragment);
+      use_way(s, fragment.set, way, fragment);
       park(s, entry, fragment);
     endfunction
 
@@ -790,16 +832,16 @@ package fpr_ref_pkg;
       return count;
     endfunction
 
-    // a non-first fragment of a new key would find a free way now and later
-    function bit way_free_for_certain(int slice, int set, longint cycle);
+    // A non-first fragment of a new key would find a way now: a free one, or a resolved victim to claim. A way near
+    // its stale point gives no answer.
+    function bit way_for_new_key(int slice, int set, longint cycle);
       fpr_slice_model s;
+      int age[2];
       s = slices[slice];
-      for (int w = 0; w < 2; w++) begin
-        int age;
-        age = s.age_of(s.ways[set][w], cycle, cycle);
-        if (age == AGE_FREE || age == AGE_STALE) return 1;
-      end
-      return 0;
+      for (int w = 0; w < 2; w++) age[w] = s.age_of(s.ways[set][w], cycle, cycle);
+      if (age[0] == AGE_UNKNOWN || age[1] == AGE_UNKNOWN) return 0;
+      if (age[0] != AGE_FRESH || age[1] != AGE_FRESH) return 1;
+      return s.ways[set][victim_way(s, set)].state == STATE_RESOLVED;
     endfunction
 
     function void report_codes(string label);

@@ -15,6 +15,9 @@ package fpr_stim_pkg;
     int shape;
     logic [191:0] headers[$];
     int remaining;
+    int total;
+    int accepted;
+    longint began;
   endclass
 
   // DATAGRAM SHAPES
@@ -24,7 +27,9 @@ package fpr_stim_pkg;
   localparam int SHAPE_REVERSED_4 = 3;  // first fragment last
   localparam int SHAPE_MIDDLE_3 = 4;    // non-first, first, non-first
   localparam int SHAPE_UNFRAGMENTED = 5;
-  localparam int SHAPES = 6;
+  localparam int SHAPE_REVERSED_2 = 6;
+  localparam int SHAPE_REVERSED_3 = 7;
+  localparam int SHAPES = 8;
 
   function automatic string shape_name(int shape);
     case (shape)
@@ -33,6 +38,8 @@ package fpr_stim_pkg;
       SHAPE_IN_ORDER_4: return "4 fragments in order";
       SHAPE_REVERSED_4: return "4 fragments, last to first";
       SHAPE_MIDDLE_3: return "3 fragments, first in the middle";
+      SHAPE_REVERSED_2: return "2 fragments, last to first";
+      SHAPE_REVERSED_3: return "3 fragments, last to first";
       default: return "unfragmented";
     endcase
   endfunction
@@ -43,7 +50,9 @@ package fpr_stim_pkg;
     fpr_offer offers[4][$];
     fpr_datagram active[4][$];
     fpr_datagram owner[int unsigned];
+    fpr_datagram by_key[logic [87:0]];
     int set_users[1024];
+    int set_pipe[1024];
     bit generate_on[4];
     bit finishing[4];  // offer what active datagrams still hold, start no new ones
 
@@ -55,8 +64,16 @@ package fpr_stim_pkg;
     int in_order_set_hi;
     int parking_set_lo;
     int parking_set_hi;
+    int pipe_set_span;  // when not 0, pipe p draws its keys from sets p * span to p * span + span - 1
+    int set_limit;      // live datagrams in one set, all from one pipe
+    int offer_percent;
+    int offer_credit[4];  // headers due on a paced pipe and not yet offered
+    longint offer_cycle[4];
+    int unsigned paced_due;
+    int unsigned paced_lost;
     int rule_choices[$];
     int park_budget;
+    bit parking_needs_way;  // place datagrams that park only where their early fragments will find a way
     logic [87:0] key_pool[$];
     bit use_pool;
     int pool_next;
@@ -65,6 +82,15 @@ package fpr_stim_pkg;
     int unsigned shape_count[SHAPES];
     int unsigned fallback_count;
     int unsigned datagram_count;
+
+    // fragments that arrive before their first fragment, by result
+    bit count_early;
+    bit early[int unsigned];
+    int unsigned early_total;
+    int unsigned early_parked;
+    int unsigned early_no_way;
+    int unsigned early_park_full;
+    int unsigned early_other;
 
     function new(fpr_model model_handle);
       model = model_handle;
@@ -81,11 +107,16 @@ package fpr_stim_pkg;
       in_order_set_hi = 255;
       parking_set_lo = 0;
       parking_set_hi = 255;
+      pipe_set_span = 0;
+      set_limit = 1;
+      offer_percent = 100;
       park_budget = 160;
+      parking_needs_way = 1;
       use_pool = 0;
       pool_next = 0;
       fallback_count = 0;
       datagram_count = 0;
+      clear_early();
       rule_choices.delete();
       rule_choices.push_back(1);
     endfunction
@@ -96,9 +127,25 @@ package fpr_stim_pkg;
         active[p].delete();
         generate_on[p] = 0;
         finishing[p] = 0;
+        offer_credit[p] = 0;
+        offer_cycle[p] = -1;
       end
       owner.delete();
-      for (int i = 0; i < 1024; i++) set_users[i] = 0;
+      by_key.delete();
+      for (int i = 0; i < 1024; i++) begin
+        set_users[i] = 0;
+        set_pipe[i] = -1;
+      end
+    endfunction
+
+    function void clear_early();
+      count_early = 0;
+      early.delete();
+      early_total = 0;
+      early_parked = 0;
+      early_no_way = 0;
+      early_park_full = 0;
+      early_other = 0;
     endfunction
 
     function int unsigned take_tag();
@@ -190,6 +237,8 @@ package fpr_stim_pkg;
 
     function int parks_of(int shape);
       if (shape == SHAPE_REVERSED_4) return 3;
+      if (shape == SHAPE_REVERSED_3) return 2;
+      if (shape == SHAPE_REVERSED_2) return 1;
       if (shape == SHAPE_MIDDLE_3) return 1;
       return 0;
     endfunction
@@ -211,7 +260,20 @@ package fpr_stim_pkg;
       return key;
     endfunction
 
-    // one live datagram per set, so the outcome never depends on the order of pipes within a slice
+    // Live datagrams of one set all come from one pipe, so the outcome never depends on the order of pipes within a
+    // slice.
+    function bit set_open(int slot, int pipe);
+      if (set_users[slot] == 0) return 1;
+      return set_users[slot] < set_limit && set_pipe[slot] == pipe;
+    endfunction
+
+    function logic [87:0] draw_key(int pipe, bit parking);
+      if (use_pool) return pool_key();
+      if (pipe_set_span > 0) return key_for(slice_only, pipe * pipe_set_span, pipe * pipe_set_span + pipe_set_span - 1);
+      if (parking) return key_for(slice_only, parking_set_lo, parking_set_hi);
+      return key_for(slice_only, in_order_set_lo, in_order_set_hi);
+    endfunction
+
     function fpr_datagram new_datagram(int pipe, longint cycle);
       fpr_datagram datagram;
       int shape;
@@ -226,15 +288,13 @@ package fpr_stim_pkg;
       parks = parks_of(shape);
       placed = 0;
       for (int attempt = 0; attempt < 64 && !placed; attempt++) begin
-        if (use_pool) datagram.key = pool_key();
-        else if (parks > 0) datagram.key = key_for(slice_only, parking_set_lo, parking_set_hi);
-        else datagram.key = key_for(slice_only, in_order_set_lo, in_order_set_hi);
+        datagram.key = draw_key(pipe, parks > 0);
         datagram.slice = slice_of(datagram.key);
         datagram.set = set_of(datagram.key);
         slot = datagram.slice * 256 + datagram.set;
-        if (set_users[slot] != 0) continue;
+        if (!set_open(slot, pipe)) continue;
         if (parks > 0 && !use_pool) begin
-          if (!model.way_free_for_certain(datagram.slice, datagram.set, cycle)) continue;
+          if (parking_needs_way && !model.way_for_new_key(datagram.slice, datagram.set, cycle)) continue;
           if (planned_parks(datagram.slice) + parks > park_budget) continue;
         end
         placed = 1;
@@ -246,12 +306,11 @@ package fpr_stim_pkg;
           parks = 0;
         end
         do begin
-          if (use_pool) datagram.key = pool_key();
-          else datagram.key = key_for(slice_only, in_order_set_lo, in_order_set_hi);
+          datagram.key = draw_key(pipe, 0);
           datagram.slice = slice_of(datagram.key);
           datagram.set = set_of(datagram.key);
           slot = datagram.slice * 256 + datagram.set;
-        end while (set_users[slot] != 0);
+        end while (!set_open(slot, pipe));
       end
       datagram.shape = shape;
       rule = pick_rule();
@@ -283,14 +342,52 @@ package fpr_stim_pkg;
           datagram.headers.push_back(first(datagram.key, rule, port));
           datagram.headers.push_back(later(datagram.key, 370, 0));
         end
+        SHAPE_REVERSED_2: begin
+          datagram.headers.push_back(later(datagram.key, 185, 0));
+          datagram.headers.push_back(first(datagram.key, rule, port));
+        end
+        SHAPE_REVERSED_3: begin
+          datagram.headers.push_back(later(datagram.key, 370, 0));
+          datagram.headers.push_back(later(datagram.key, 185, 1));
+          datagram.headers.push_back(first(datagram.key, rule, port));
+        end
         default: datagram.headers.push_back(whole(datagram.key, rule, port));
       endcase
       datagram.remaining = datagram.headers.size();
+      datagram.total = datagram.headers.size();
+      datagram.accepted = 0;
+      datagram.began = -1;
       foreach (datagram.headers[i]) owner[datagram.headers[i][157:126]] = datagram;
-      if (shape != SHAPE_UNFRAGMENTED) set_users[slot]++;
+      by_key[datagram.key] = datagram;
+      if (count_early) begin
+        foreach (datagram.headers[i]) begin
+          if (header_kind(datagram.headers[i]) != KIND_NONFIRST) break;
+          early[datagram.headers[i][157:126]] = 1;
+        end
+      end
+      if (shape != SHAPE_UNFRAGMENTED) begin
+        set_users[slot]++;
+        set_pipe[slot] = pipe;
+      end
       shape_count[shape]++;
       datagram_count++;
       return datagram;
+    endfunction
+
+    // A header becomes due in each cycle with the chance offer_percent. Due headers that back-pressure held up are
+    // offered in later cycles, so the offered rate does not fall with the accepted one.
+    function bit paced_offer(int pipe, longint cycle);
+      if (offer_cycle[pipe] < 0) offer_cycle[pipe] = cycle - 1;
+      for (longint c = offer_cycle[pipe]; c < cycle; c++) begin
+        if ($urandom_range(0, 99) >= offer_percent) continue;
+        paced_due++;
+        if (offer_credit[pipe] < 16) offer_credit[pipe]++;
+        else paced_lost++;
+      end
+      offer_cycle[pipe] = cycle;
+      if (offer_credit[pipe] == 0) return 0;
+      offer_credit[pipe]--;
+      return 1;
     endfunction
 
     // keep one header ready on a generating pipe
@@ -299,6 +396,7 @@ package fpr_stim_pkg;
       int pick;
       if (offers[pipe].size() != 0) return;
       if (!generate_on[pipe] && !(finishing[pipe] && active[pipe].size() != 0)) return;
+      if (generate_on[pipe] && offer_percent < 100 && !paced_offer(pipe, cycle)) return;
       if (generate_on[pipe] && active[pipe].size() < active_limit) active[pipe].push_back(new_datagram(pipe, cycle));
       pick = $urandom_range(0, active[pipe].size() - 1);
       datagram = active[pipe][pick];
@@ -326,14 +424,42 @@ package fpr_stim_pkg;
       for (int i = rule_choices.size() - 1; i >= 0; i--) if (rule_choices[i] == rule) rule_choices.delete(i);
     endfunction
 
-    function void retired(int unsigned tag);
+    function void accepted(int unsigned tag, longint cycle);
       fpr_datagram datagram;
+      if (!owner.exists(tag)) return;
+      datagram = owner[tag];
+      if (datagram.accepted == 0) datagram.began = cycle;
+      datagram.accepted++;
+    endfunction
+
+    // a datagram of this key has begun and still has fragments to come
+    function bit in_flight(logic [87:0] key, output longint began);
+      began = -1;
+      if (!by_key.exists(key)) return 0;
+      began = by_key[key].began;
+      return by_key[key].accepted > 0 && by_key[key].accepted < by_key[key].total;
+    endfunction
+
+    function void retired(int unsigned tag, int code);
+      fpr_datagram datagram;
+      if (early.exists(tag)) begin
+        early.delete(tag);
+        early_total++;
+        case (code)
+          CODE_DROP_NO_WAY: early_no_way++;
+          CODE_DROP_PARK_FULL: early_park_full++;
+          CODE_RELEASED, CODE_NO_RULE, CODE_DROP_AGED, CODE_DROP_EVICTED: early_parked++;
+          default: early_other++;
+        endcase
+      end
       if (!owner.exists(tag)) return;
       datagram = owner[tag];
       owner.delete(tag);
       datagram.remaining--;
-      if (datagram.remaining == 0 && datagram.shape != SHAPE_UNFRAGMENTED)
-        set_users[datagram.slice * 256 + datagram.set]--;
+      if (datagram.remaining == 0) begin
+        if (by_key.exists(datagram.key) && by_key[datagram.key] == datagram) by_key.delete(datagram.key);
+        if (datagram.shape != SHAPE_UNFRAGMENTED) set_users[datagram.slice * 256 + datagram.set]--;
+      end
     endfunction
 
     function string mix();

@@ -115,6 +115,12 @@ module fpr_tb;
   bit watcher_running;
   bit fill_on_reset;
   bit fill_ones_next;
+  int error_stop;
+  bit replacement_watch;
+  bit record_edges;
+  longint accept_edge [int unsigned];
+  longint leave_edge [int unsigned];
+  logic [191:0] leave_header [int unsigned];
 
   initial begin
     core_period = 1.176;
@@ -146,14 +152,24 @@ module fpr_tb;
                              cycle - offered_at[p] - 1));
       end
       // a header taken just before the reset takes hold is lost with the rest
-      if (!rst_core_n) model.lost[ing_hdr[p][157:126]] = null;
-      else model.accept(p, ing_hdr[p], cycle);
+      if (!rst_core_n) begin
+        model.lost[ing_hdr[p][157:126]] = null;
+        continue;
+      end
+      model.accept(p, ing_hdr[p], cycle);
+      if (replacement_watch) judge_replacements();
+      stim.accepted(ing_hdr[p][157:126], cycle);
+      if (record_edges) accept_edge[ing_hdr[p][157:126]] = cycle;
     end
     for (int p = 0; p < 4; p++) begin
       if (!(judging && egr_valid[p] === 1'b1 && egr_ready[p])) continue;
       last_progress = cycle;
       model.egress(p, egr_hdr[p], cycle);
-      stim.retired(egr_hdr[p][157:126]);
+      stim.retired(egr_hdr[p][157:126], int'(egr_hdr[p][105:102]));
+      if (record_edges) begin
+        leave_edge[egr_hdr[p][157:126]] = cycle;
+        leave_header[egr_hdr[p][157:126]] = egr_hdr[p];
+      end
     end
 
     // egress holds its header until it transfers
@@ -188,7 +204,7 @@ module fpr_tb;
       model.fail($sformatf("no progress for %0d cycles with %0d results due", stall_limit, model.due_count()));
       last_progress = cycle;
     end
-    if (model.errors > 200) finish_run();
+    if (model.errors > error_stop) finish_run();
   end
 
   // INGRESS AND EGRESS DRIVERS
@@ -628,6 +644,10 @@ module fpr_tb;
     watcher_running = 0;
     fill_on_reset = 0;
     fill_ones_next = 0;
+    error_stop = 200;
+    void'($value$plusargs("error_stop=%d", error_stop));
+    replacement_watch = 0;
+    record_edges = 0;
     ack_time = 0.0;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -674,7 +694,11 @@ module fpr_tb;
       "registers": test_registers();
       "resets": test_resets();
       "unfragmented": test_unfragmented();
-      "cases": test_cases();
+      "cases": begin
+        test_cases();
+        replacement_checks();
+      end
+      "replacement": test_replacement();
       "random": test_random();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase

@@ -660,7 +660,7 @@
       offer(0, stim.first(key_quiet[slice], 3, 16'h5000 + 16'(slice)), 0);
     end
 
-    // a pending way is kept over a resolved one
+    // the least recently used way is evicted even when it is pending
     offer(0, stim.later(key_e[0], 185, 0), 0);
     offer(0, stim.first(key_e[1], 3, 16'hE001), 0);
     offer(0, stim.first(key_e[2], 3, 16'hE002), 0);
@@ -683,7 +683,7 @@
     offer(0, stim.first(key_f[1], 3, 16'hF001), 0);
     offer(0, stim.first(key_e[0], 3, 16'hE000), 0);
 
-    // the older epoch is evicted: way 0 is rewritten after the next step, way 1 is not
+    // the least recently used way is evicted: way 0 is rewritten after the next step, way 1 is not
     wait_epoch(epoch_start + 2, 400);
     offer(0, stim.first(key_h[0], 3, 16'hB010), 0);
     offer(0, stim.first(key_h[2], 3, 16'hB002), 0);
@@ -1322,6 +1322,268 @@
     if (count == 0) model.fail("no case files listed");
     check_slice_registers();
     model.report_codes("cases");
+  endtask
+
+  // REPLACEMENT
+  int unsigned given_up;
+  int unsigned given_up_unused;
+
+  // A datagram in flight that loses its way while the other way holds one that nothing has used since before it
+  // began breaks the replacement rule's purpose.
+  function automatic void judge_replacements();
+    fpr_replacement record;
+    longint began;
+    while (model.replacements.size() != 0) begin
+      record = model.replacements.pop_front();
+      if (!stim.in_flight(record.lost_key, began)) continue;
+      given_up++;
+      if (record.kept_used >= began) continue;
+      given_up_unused++;
+      model.fail($sformatf("slice %0d set %0d: datagram %h, in flight since cycle %0d, gave up its way to %h while the other way held %h, unused since cycle %0d",
+                           record.slice, record.set, record.lost_key, began, record.new_key, record.kept_key,
+                           record.kept_used));
+    end
+  endfunction
+
+  function automatic void expect_accept(logic [191:0] header, string name, longint edge_expected);
+    int unsigned tag;
+    tag = header[157:126];
+    if (!accept_edge.exists(tag)) model.fail($sformatf("replacement: %s was never accepted", name));
+    else if (accept_edge[tag] != edge_expected)
+      model.fail($sformatf("replacement: %s accepted at edge %0d, expected %0d", name, accept_edge[tag], edge_expected));
+  endfunction
+
+  // a negative edge leaves the leave edge open
+  function automatic longint expect_leave(logic [191:0] header, string name, longint edge_expected, int code,
+                                          logic [15:0] psid);
+    int unsigned tag;
+    int got_code;
+    logic [15:0] got_psid;
+    tag = header[157:126];
+    if (!leave_edge.exists(tag)) begin
+      model.fail($sformatf("replacement: %s never left", name));
+      return -1;
+    end
+    got_code = int'(leave_header[tag][105:102]);
+    got_psid = leave_header[tag][125:110];
+    $display("replacement: %s left at edge %0d as %s 0x%04x", name, leave_edge[tag], code_name(got_code), got_psid);
+    if (got_code != code || got_psid !== psid)
+      model.fail($sformatf("replacement: %s left as %s 0x%04x, expected %s 0x%04x", name, code_name(got_code),
+                           got_psid, code_name(code), psid));
+    if (edge_expected >= 0 && leave_edge[tag] != edge_expected)
+      model.fail($sformatf("replacement: %s left at edge %0d, expected %0d", name, leave_edge[tag], edge_expected));
+    return leave_edge[tag];
+  endfunction
+
+  function automatic logic [87:0] other_key(int slice, int set, logic [87:0] taken [$]);
+    logic [87:0] key;
+    bit fresh;
+    do begin
+      key = stim.key_for(slice, set, set);
+      fresh = 1;
+      foreach (taken[i]) if (taken[i] == key) fresh = 0;
+    end while (!fresh);
+    return key;
+  endfunction
+
+  // two finished datagrams fill the set, then two new ones each take one way and keep it
+  task automatic replacement_recent_case(int slice, int set);
+    logic [87:0] keys [$];
+    logic [191:0] first_a;
+    logic [191:0] first_b;
+    logic [191:0] last_a;
+    logic [191:0] last_b;
+    longint base;
+    longint t;
+    for (int i = 0; i < 4; i++) keys.push_back(other_key(slice, set, keys));
+    base = soon();
+    offer(0, stim.first(keys[0], 3, 16'($urandom())), base);
+    offer(0, stim.first(keys[1], 3, 16'($urandom())), base + 1);
+    first_a = stim.first(keys[2], 3, 16'h1111);
+    first_b = stim.first(keys[3], 3, 16'h2222);
+    last_a = stim.later(keys[2], 185, 0);
+    last_b = stim.later(keys[3], 185, 0);
+    offer(0, first_a, base + 200);
+    offer(0, first_b, base + 201);
+    offer(0, last_a, base + 202);
+    offer(0, last_b, base + 203);
+    wait_offers(400);
+    settle();
+    $display("replacement: recent-way case in slice %0d set %0d", slice, set);
+    t = accept_edge.exists(first_a[157:126]) ? accept_edge[first_a[157:126]] : 0;
+    expect_accept(first_b, "B's first fragment", t + 1);
+    expect_accept(last_a, "A's last fragment", t + 2);
+    expect_accept(last_b, "B's last fragment", t + 3);
+    void'(expect_leave(first_a, "A's first fragment", t + 10, CODE_FIRST, 16'h1111));
+    void'(expect_leave(first_b, "B's first fragment", t + 11, CODE_FIRST, 16'h2222));
+    void'(expect_leave(last_a, "A's last fragment", t + 12, CODE_HIT, 16'h1111));
+    void'(expect_leave(last_b, "B's last fragment", t + 13, CODE_HIT, 16'h2222));
+  endtask
+
+  // two finished datagrams fill the set, then a fragment that arrives before its first fragment parks
+  task automatic replacement_claim_case(int slice, int set);
+    logic [87:0] keys [$];
+    logic [191:0] early;
+    logic [191:0] first;
+    longint base;
+    longint t;
+    longint first_left;
+    longint early_left;
+    for (int i = 0; i < 3; i++) keys.push_back(other_key(slice, set, keys));
+    base = soon();
+    offer(0, stim.first(keys[0], 3, 16'($urandom())), base);
+    offer(0, stim.first(keys[1], 3, 16'($urandom())), base + 1);
+    early = stim.later(keys[2], 185, 0);
+    first = stim.first(keys[2], 3, 16'h3333);
+    offer(0, early, base + 200);
+    offer(0, first, base + 201);
+    wait_offers(400);
+    settle();
+    $display("replacement: early-fragment case in slice %0d set %0d", slice, set);
+    t = accept_edge.exists(early[157:126]) ? accept_edge[early[157:126]] : 0;
+    expect_accept(first, "X's first fragment", t + 1);
+    first_left = expect_leave(first, "X's first fragment", t + 11, CODE_FIRST, 16'h3333);
+    early_left = expect_leave(early, "X's non-first fragment", -1, CODE_RELEASED, 16'h3333);
+    if (first_left >= 0 && early_left >= 0 && early_left <= first_left)
+      model.fail("replacement: X's non-first fragment left before its first fragment");
+  endtask
+
+  // first fragments, on pipe 0, for datagrams whose fragments are still parked, so that every header leaves
+  task automatic release_parked();
+    for (int round = 0; round < 4; round++) begin
+      bit seen [logic [87:0]];
+      foreach (model.outstanding[tag]) begin
+        if (model.outstanding[tag].parked && !seen.exists(model.outstanding[tag].header[87:0])) begin
+          seen[model.outstanding[tag].header[87:0]] = 1;
+          offer(0, stim.first(model.outstanding[tag].header[87:0], 3, 16'($urandom())), 0);
+        end
+      end
+      if (seen.size() == 0) return;
+      wait_offers(20000);
+      settle();
+    end
+  endtask
+
+  task automatic replacement_mix(bit reversed);
+    for (int i = 0; i < SHAPES; i++) stim.weight[i] = 0;
+    stim.weight[SHAPE_IN_ORDER_2] = 1;
+    stim.weight[SHAPE_IN_ORDER_3] = 1;
+    stim.weight[SHAPE_IN_ORDER_4] = 1;
+    if (reversed) begin
+      stim.weight[SHAPE_REVERSED_2] = 1;
+      stim.weight[SHAPE_REVERSED_3] = 1;
+      stim.weight[SHAPE_REVERSED_4] = 1;
+    end
+    stim.active_limit = 4;
+    stim.offer_percent = 70;
+    stim.set_limit = 2;
+    for (int p = 0; p < 4; p++) begin
+      stim.offer_credit[p] = 0;
+      stim.offer_cycle[p] = -1;
+    end
+  endtask
+
+  // in-order datagrams, each pipe in its own 4 sets of every slice, at most two in flight in a set
+  task automatic replacement_in_order();
+    int unsigned hits;
+    int unsigned firsts;
+    longint left;
+    int unsigned datagrams;
+    hits = model.code_count[CODE_HIT];
+    firsts = model.code_count[CODE_FIRST];
+    left = model.egress_total;
+    datagrams = stim.datagram_count;
+    replacement_mix(0);
+    stim.pipe_set_span = 4;
+    given_up = 0;
+    given_up_unused = 0;
+    model.log_replacements = 1;
+    replacement_watch = 1;
+    generate_all(1);
+    cycles(20000);
+    generate_all(0);
+    drain(20000);
+    replacement_watch = 0;
+    model.log_replacements = 0;
+    model.replacements.delete();
+    hits = model.code_count[CODE_HIT] - hits;
+    firsts = model.code_count[CODE_FIRST] - firsts;
+    left = model.egress_total - left;
+    release_parked();
+    stim.pipe_set_span = 0;
+    $display("replacement: in-order traffic, two datagrams in flight in a set at most: %0d datagrams, %0d non-first fragments, %0d of them not HIT",
+             stim.datagram_count - datagrams, left - firsts, left - firsts - hits);
+    $display("replacement: %0d datagrams given up in flight, %0d of them while the other way was unused since before they began",
+             given_up, given_up_unused);
+    $display("FIGURE given_up_past_unused_way %0d", given_up_unused);
+  endtask
+
+  // uniform keys at 0.7 headers a cycle on each pipe, half the datagrams with the first fragment last
+  task automatic replacement_steady();
+    longint start_cycle;
+    real rate;
+    real no_way_percent;
+    real offered;
+    int unsigned lost;
+    int unsigned fallbacks;
+    int budget;
+    replacement_mix(1);
+    fallbacks = stim.fallback_count;
+    // Keys are placed without regard to ways or park slots, so that they stay uniform. The park store has ample room
+    // at this rate, and the placement must not depend on a model that a faulty design has led astray.
+    stim.parking_needs_way = 0;
+    budget = stim.park_budget;
+    stim.park_budget = 1 << 20;
+    stim.clear_early();
+    generate_all(1);
+    cycles(10000);
+    stim.count_early = 1;
+    window_accepts = 0;
+    stim.paced_due = 0;
+    stim.paced_lost = 0;
+    start_cycle = cycle;
+    cycles(20000);
+    offered = real'(stim.paced_due) / real'(4 * (cycle - start_cycle));
+    rate = real'(window_accepts) / real'(4 * (cycle - start_cycle));
+    lost = stim.paced_lost;
+    stim.count_early = 0;
+    generate_all(0);
+    drain(20000);
+    release_parked();
+    stim.parking_needs_way = 1;
+    stim.park_budget = budget;
+    no_way_percent = stim.early_total == 0 ? 100.0 : 100.0 * real'(stim.early_no_way) / real'(stim.early_total);
+    $display("replacement: steady traffic: %0.3f headers a cycle offered on each pipe, %0.3f accepted, %0d held back past a backlog of 16, mix:%s",
+             offered, rate, lost, stim.mix());
+    $display("replacement: %0d fragments arrived before their first fragment: %0d parked, %0d DROP_NO_WAY, %0d DROP_PARK_FULL, %0d other",
+             stim.early_total, stim.early_parked, stim.early_no_way, stim.early_park_full, stim.early_other);
+    $display("FIGURE early_no_way_percent %0.2f", no_way_percent);
+    if (stim.early_total == 0) model.fail("replacement: no fragment arrived before its first fragment");
+    else if (no_way_percent > 5.0)
+      model.fail($sformatf("replacement: %0.2f%% of the fragments that arrived before their first fragment were dropped with DROP_NO_WAY, above 5%%",
+                           no_way_percent));
+    $display("replacement: %0d datagrams sent in order for want of a way or park slots", stim.fallback_count - fallbacks);
+  endtask
+
+  // Sets 100 to 103 and 110 to 113 are left alone by the case files.
+  task automatic replacement_checks();
+    all_ready();
+    record_edges = 1;
+    for (int slice = 0; slice < 4; slice++) replacement_recent_case(slice, 100 + slice);
+    for (int slice = 0; slice < 4; slice++) replacement_claim_case(slice, 110 + slice);
+    record_edges = 0;
+    accept_edge.delete();
+    leave_edge.delete();
+    leave_header.delete();
+    replacement_in_order();
+    replacement_steady();
+    check_slice_registers();
+    model.report_codes("replacement");
+  endtask
+
+  task automatic test_replacement();
+    power_up(2.0 * minimum_reset_ns());
+    replacement_checks();
   endtask
 
   // RANDOM
