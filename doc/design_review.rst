@@ -4,7 +4,10 @@ Design review
 The architecture was reviewed against the requirements before design work began. Concrete cases were worked through
 it step by step (ordinary operation, limits, errors and mode changes), and its budgets were recomputed from the ASAP7
 views. Only faults shown by a failing case are kept. Rows 1 to 12 come from that review. The change to drop and release
-jobs, the single stale rule and the forced sweep slot were then reviewed in the same way, which gave rows 13 to 16.
+jobs, the single stale rule and the forced sweep slot were then reviewed in the same way, which gave rows 13 to 16. The
+recent-way replacement rule of the fragment table was reviewed in the same way: rows 17 and 18 are the faults of the
+rule that it replaced, and rows 19 to 21 come from the review of its first form, in which a resolved way went before a
+pending one.
 
 Edge numbers are those of the pipeline table in :doc:`plan`. A serious finding loses or corrupts a header, or misses
 a target. A moderate one does so only in a corner case, or leaves a size or budget wrong.
@@ -117,6 +120,46 @@ plays every file in ``tests/cases/``, the models' counterexamples among them.
      - ``resets`` (a register reset at every core-cycle offset of a transfer); zero-delay simulation cannot show the
        partly cleared capture itself, so the fields' structure is held by the ``qualified`` crossing entries of the
        top's sign-off configuration
+   * - 17
+     - Finished datagrams W and V fill a set. 200 cycles later the first fragments of A and B arrive, then their last
+       fragments. A takes way 0 from W and B takes way 0 from A, because every eviction between resolved ways of one
+       epoch was a tie that went to way 0. A's last fragment leaves as DROP_NO_WAY.
+     - serious
+     - Each set has a recent-way bit, written by every first fragment and every non-first fragment that hits or
+       writes an entry, and the victim is the least recently used way.
+     - ``cases`` (its replacement check: the directed case in every slice with its leave edges, and in-order traffic
+       with at most two datagrams in flight in a set, 0 given up while the other way was unused since before they
+       began), ``recent_way_one_ahead.case``, ``recent_way_two_ahead.case``, ``model/fpr_pipeline.m``
+   * - 18
+     - In a set filled by finished datagrams, a non-first fragment that arrives before its first fragment is dropped
+       with DROP_NO_WAY instead of parked. In steady traffic the table is always full of resolved entries, so nearly
+       every early fragment was dropped.
+     - serious
+     - A non-first fragment with no entry and no free way claims the victim when it is resolved, and parks.
+       DROP_NO_WAY is left only for a pending victim.
+     - ``cases`` (its replacement check: the directed case, and 0.7 headers a cycle with half the datagrams sent
+       first fragment last, at most 5% of early fragments dropped with DROP_NO_WAY)
+   * - 19
+     - With a resolved way preferred to a pending one: F1 G1 G2 H1 F2 H2 A1 B1 A2 B2 into one set. H evicts F, F2
+       leaves a pending entry whose first fragment has passed, and that entry keeps its way for an epoch period. B1
+       then evicts A, which is in flight, while the other way holds F, unused since before A began.
+     - serious
+     - The victim is the least recently used way whatever its state.
+     - ``model/fpr_messages.m``, ``model/fpr_pipeline.m``, and the in-order count of row 17
+   * - 20
+     - The 256 recent-way flops, their read mux and write decode add about 200 um2 to the slice, which puts the
+       routed slice near 53% in the old outline, against the 51% to 52% window.
+     - moderate
+     - The slice's core height is derived again from run 18's routed area and the bits' synthesized area, at 51.5%.
+     - run 20, ``scripts/utilization`` and sign-off ``goals``
+   * - 21
+     - After a reset from all ones, every way is live. Two probe datagrams that each send their first fragment and then
+       their last take the two ways in turn as least recently used victims, so a walk that left the ways live shows
+       no miss.
+     - moderate
+     - None in the design. The probe relies on the state that the walk leaves, which is checked through the ways'
+       later decisions only.
+     - ``resets``; listed as a weakness of the bench in the run record
 
 Results
 -------
