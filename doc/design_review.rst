@@ -165,7 +165,9 @@ Results
 -------
 
 Every run named above passes on the RTL of the commit that the README names, and both Murphi models pass, with the
-variant without the decision-stage recheck failing as expected. The four-state check passes and fails on its broken
-copy. The top's runs catch 27 of 30 drawn mutants and the slice's 24 of 30; the slice's survivors, none of which
-changes a port in a reachable cycle, are listed in ``signoff/pending`` with the reason for each. Coverage is 100% of
-lines and branches at both levels. The crossing check on the routed top has not been run yet.
+variants without the decision-stage recheck and without the recent-way correction failing as expected. On the RTL of
+00c0423, before the recent-way bits, the replacement check of the ``cases`` run fails on the directed cases of rows 17
+and 18 and on the early-fragment count (18,588 of 18,588 dropped). The four-state check passes and fails on its broken
+copy. The top's runs catch 27 of 30 drawn mutants (three survivors) and the slice's 25 of 30; the slice's survivors,
+none of which changes a port in a reachable cycle, are listed in ``signoff/pending`` with the reason for each.
+Coverage is 100% of lines and branches at both levels. The reset probe's weakness of row 21 is open.

@@ -660,8 +660,9 @@ wide and 2 x 103 + 60 = 266 um tall, an aspect ratio of 1.06.
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 3c0c506. Every later RTL change needs a reason from a report, a review or a failing test,
-and is recorded in ``runs/``. The outline below is derived by ``flow/fpr_slice/floorplan.tcl`` and
+The RTL was frozen at commit 3c0c506. The one change since, the fragment table's recent-way bits (design review,
+rows 17 to 21), is frozen at commit 4f431d7. Every later RTL change needs a reason from a report, a review or a failing
+test, and is recorded in ``runs/``. The outline below is derived by ``flow/fpr_slice/floorplan.tcl`` and
 ``flow/fpr_top/floorplan.tcl`` from the synthesized and scanned netlist of that commit.
 
 .. list-table::
@@ -758,6 +759,30 @@ The top follows from the slice's outline with the same spine and channel, 7.56 u
 81,500 um2 for the top): the slice 127.926 x 108.0 um (13,816 um2, routed at 51.84%) and the top 272.106 x 288.36 um
 (78,464 um2, run 17: 80,522 um2), with channels of 11.916 um.
 
+Outline with the recent-way bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 256 recent-way flops of each slice, with their read mux and write decode, add 207.5 um2 to the synthesized slice
+(5,989.3 against 6,196.9 um2 with its macros). We take them with 10% for their hold and tree cells on run 18's routed
+area, and derive the core height at 51.5%, the middle of the window, because 52% left no room for the estimate's error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - routed cells, taps and macros of run 18, and the recent-way bits
+     - 6,643.6 + 228 = 6,872 um2
+   * - slice core height, 6,872 / 0.515 / 123.61 rounded up to two rows
+     - 108.00 um
+   * - slice core and die (2.16 um margin)
+     - 123.61 x 108.00 um, 127.93 x 112.32 um (14,369 um2)
+   * - slice utilization of that routed area
+     - 51.48%
+
+Run 20 measured the slice routed at 51.35% and the top at 272.106 x 297.0 um (80,815 um2), both inside the outline
+goals, with channels of 11.916 um.
+
 Top size
 ~~~~~~~~
 
@@ -771,7 +796,8 @@ cells, the block comes to about 113,000 to 119,000 cells and 40 macros.
 The first synthesis, with the steering queue at four entries and the return queue at two, gave 44,886 cells for the
 top's own logic (11,840 flops), against this estimate of 25,000 to 31,000. The queue depths are what the workload
 needs: with both at two it reached 2.27 Gfps, with 3 and 3 it reached 2.35, and with 4 and 2 it reaches 2.41 to 2.45
-over four seeds, against the goal of 2.38. The crossbars' source buffers (four entries a pipe ahead of the steering
+over four seeds, against the goal of 2.38 (2.409 to 2.435 over seeds 1 to 5 with the recent-way bits, whose early
+fragments park). The crossbars' source buffers (four entries a pipe ahead of the steering
 arbiter, one a slice ahead of the return arbiter, which the registered ``res_ready`` needs) make up most of the
 difference. The slice came to 22,091 cells with ``PUQ_DEPTH`` at 5, so the block is about 133,000 cells and 40
 macros. Both counts are Yosys's, mapped to the ASAP7 cells before scan and repair.

@@ -847,6 +847,50 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      - 8,828
      - 86.3%
+   * - 19
+     - slice
+     - 3c0c506, flow at 0219a6f
+     - as run 18 in every report; sign-off (SIGNOFF OPEN, 27 passed, mutants open); ``--release`` (SIGNOFF FAIL, mutants failed)
+     - +31.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 3,627
+     - 51.8%
+   * - 19
+     - top
+     - 3c0c506, flow at 0219a6f
+     - detailed route (9 passes to 0 markers), extracted (setup +5.5, hold +6.6); the ECO's repair_design stopped on RSZ-0074
+     - +5.5 (extracted)
+     - 0
+     - +6.6
+     - 0
+     - 0 markers
+     -
+     -
+   * - 20
+     - slice
+     - 4f431d7 (recent-way bits), flow at 4f431d7
+     - GDS and views; sign-off at 134d62d: SLICE_VERDICT
+     - +24.7
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,906
+     - 51.4%
+   * - 20
+     - top
+     - 4f431d7, flow at 4f431d7
+     - GDS; the targeted slew repair in the route stage's session (2 nets, 84 cells, 0 markers); sign-off at 134d62d: TOP_VERDICT
+     - +15.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 8,800
+     - 86.4%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -884,6 +928,10 @@ Records
    run17_trials/README
    run18
    run18_trials/README
+   run19
+   run19_trials/README
+   run20
+   run20_trials/README
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
 the DEF of runs 2 and 3 after placement. ``fpr_slice_run9_final.png`` and ``fpr_top_run10_final.png`` are drawn by
