@@ -93,7 +93,33 @@ again; the two misses stand in ``signoff/pending``.
 Sign-off and own checks
 -----------------------
 
-SIGNOFF_RESULTS_PLACEHOLDER
+Pass 1 (at 4f431d7, the bench of the old rule): the slice's sign-off was SIGNOFF FAIL on ``bench``, ``coverage``,
+``mutants``, ``gatesim``, ``electrical`` and ``record``, and the top's on ``bench``, ``coverage``, ``mutants``,
+``gatesim``, ``clocks``, ``electrical`` (its stale pending row alone) and ``record``. The bench failures are the old
+reference model's predictions against the new RTL.
+
+Pass 2 (at 134d62d, ``signoff run --record`` for both levels, 02:22 to 03:14):
+
+.. code-block:: text
+
+   SIGNOFF OPEN fpr_slice (not signed off): 25 passed; open: mutants, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN fpr_top (not signed off): 26 passed; open: clocks, levels; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+- Slice: mutants 25 of 30 against 26 (the five survivors read before), IR 0.40% on VDD and 0.39% on VSS, port skew
+  16.5 ps at SS, clock slew 47.1 ps at TT; setup +24.7 ps (``u_decide.recent_valid[1]`` to a clock-gate copy's
+  enable), hold +10.1 ps.
+- Top: 27 of 30 mutants, IR 1.33% on VDD and 1.30% on VSS (estimates), setup +15.7 ps at SS (``u_slice2/res_valid``
+  into egress ``in_result``), hold +9.7 ps at FF, worst signal slew 271.4 ps at SS, the workload 2.411 Gfps and the
+  latency 10 cycles.
+- Own checks of pass 2: scan shift at both levels (4 and 24 chains), SLVT share (5.80% of the block), the four-state
+  run, flat timing (func setup +16.0 ps at SS, hold +4.5 ps at FF), clock levels (slices +7.3, +7.2, -1.7 and -1.9 ps
+  from the top at SS), utilization (51.35%, channels 11.916 um) and the power ratio (slice 2.44%, top 7.08%) pass.
+  The latency on the top's final netlist with the slice's in every slice (10 cycles, from random and all-ones macro
+  contents), the top's IR feed points against its floorplan, and the top's floorplan and scan rules (pin sides, slice
+  orientations, 8 chains, every scan flop on a chain) pass as well. The second ``make signoff`` ended at 03:20:54 with
+  exit status 0, since every miss is on the pending list.
+
+``runs/signoff.csv`` holds both levels' figures of pass 2.
 
 Before and after
 ----------------
@@ -130,7 +156,7 @@ Before and after
      - 78.7 ps (fails)
    * - workload throughput
      - 2.417 Gfps
-     - WORKLOAD_PLACEHOLDER
+     - 2.411 Gfps
    * - early fragments of steady traffic dropped with DROP_NO_WAY
      - (not measured; on 00c0423's RTL 18,588 of 18,588)
      - 0 of 17,798

@@ -872,7 +872,7 @@ synthesized. Hold is reported once the clock tree exists.
    * - 20
      - slice
      - 4f431d7 (recent-way bits), flow at 4f431d7
-     - GDS and views; sign-off at 134d62d: SLICE_VERDICT
+     - GDS and views; sign-off at 134d62d: SIGNOFF OPEN, 25 passed, mutants (25 of 30) and electrical (12 pins over the slew limit) open; ``--record`` (figures written)
      - +24.7
      - 0
      - +10.1
@@ -883,7 +883,7 @@ synthesized. Hold is reported once the clock tree exists.
    * - 20
      - top
      - 4f431d7, flow at 4f431d7
-     - GDS; the targeted slew repair in the route stage's session (2 nets, 84 cells, 0 markers); sign-off at 134d62d: TOP_VERDICT
+     - GDS; the targeted slew repair in the route stage's session (2 nets, 84 cells, 0 markers); sign-off at 134d62d: SIGNOFF OPEN, 26 passed, clocks (port skew 78.7 ps at SS, clock slew 90.8 ps at TT) and levels open; ``--record`` (figures written); own checks pass
      - +15.7
      - 0
      - +9.7
