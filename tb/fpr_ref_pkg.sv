@@ -347,6 +347,12 @@ package fpr_ref_pkg;
       if (errors == error_limit) $display("BENCH FAIL further errors are counted only");
     endfunction
 
+    // a test's verdict, printed whatever the error count
+    function void fail_verdict(string message);
+      errors++;
+      $display("BENCH FAIL cycle %0d: %s", now, message);
+    endfunction
+
     // the bench built traffic whose outcome the specification leaves open
     function void ambiguous(string message);
       fail({"stimulus outcome is order or time dependent: ", message});

@@ -943,8 +943,9 @@
     wait_offers(1000);
   endtask
 
-  // Two datagrams into every set of every slice. A way that the walk left valid takes a way from them or evicts one,
-  // so one of the non-first fragments misses.
+  // Two datagrams into every set of every slice. A way that the walk left valid is the least recently used when the
+  // second first fragment arrives and is evicted. A pending one then drops a queue of fragments that the bench never
+  // sent, and a resolved one goes unseen.
   task automatic cleared_table_probe();
     logic [87:0] keys [4][256][$];
     logic [87:0] key;
@@ -1339,7 +1340,7 @@
       given_up++;
       if (record.kept_used >= began) continue;
       given_up_unused++;
-      model.fail($sformatf("slice %0d set %0d: datagram %h, in flight since cycle %0d, gave up its way to %h while the other way held %h, unused since cycle %0d",
+      model.fail($sformatf("slice %0d set %0d: %h, in flight since %0d, lost its way to %h past %h, unused since %0d",
                            record.slice, record.set, record.lost_key, began, record.new_key, record.kept_key,
                            record.kept_used));
     end
@@ -1350,7 +1351,8 @@
     tag = header[157:126];
     if (!accept_edge.exists(tag)) model.fail($sformatf("replacement: %s was never accepted", name));
     else if (accept_edge[tag] != edge_expected)
-      model.fail($sformatf("replacement: %s accepted at edge %0d, expected %0d", name, accept_edge[tag], edge_expected));
+      model.fail($sformatf("replacement: %s accepted at edge %0d, expected %0d", name, accept_edge[tag],
+                           edge_expected));
   endfunction
 
   // a negative edge leaves the leave edge open
@@ -1511,11 +1513,15 @@
     left = model.egress_total - left;
     release_parked();
     stim.pipe_set_span = 0;
-    $display("replacement: in-order traffic, two datagrams in flight in a set at most: %0d datagrams, %0d non-first fragments, %0d of them not HIT",
-             stim.datagram_count - datagrams, left - firsts, left - firsts - hits);
-    $display("replacement: %0d datagrams given up in flight, %0d of them while the other way was unused since before they began",
+    $display("replacement: in-order traffic, at most two datagrams in flight in a set: %0d datagrams",
+             stim.datagram_count - datagrams);
+    $display("replacement: %0d non-first fragments, %0d of them not HIT", left - firsts, left - firsts - hits);
+    $display("replacement: %0d datagrams given up in flight, %0d of them past a way unused since they began",
              given_up, given_up_unused);
     $display("FIGURE given_up_past_unused_way %0d", given_up_unused);
+    if (given_up_unused != 0)
+      model.fail_verdict($sformatf("replacement: %0d datagrams given up past a way unused since they began",
+                                   given_up_unused));
   endtask
 
   // uniform keys at 0.7 headers a cycle on each pipe, half the datagrams with the first fragment last
@@ -1553,16 +1559,19 @@
     stim.parking_needs_way = 1;
     stim.park_budget = budget;
     no_way_percent = stim.early_total == 0 ? 100.0 : 100.0 * real'(stim.early_no_way) / real'(stim.early_total);
-    $display("replacement: steady traffic: %0.3f headers a cycle offered on each pipe, %0.3f accepted, %0d held back past a backlog of 16, mix:%s",
-             offered, rate, lost, stim.mix());
-    $display("replacement: %0d fragments arrived before their first fragment: %0d parked, %0d DROP_NO_WAY, %0d DROP_PARK_FULL, %0d other",
-             stim.early_total, stim.early_parked, stim.early_no_way, stim.early_park_full, stim.early_other);
+    $display("replacement: steady traffic, mix:%s", stim.mix());
+    $display("replacement: %0.3f headers a cycle offered on each pipe, %0.3f accepted, %0d held back past 16 due",
+             offered, rate, lost);
+    $display("replacement: %0d fragments arrived before their first fragment: %0d parked, %0d DROP_NO_WAY,",
+             stim.early_total, stim.early_parked, stim.early_no_way);
+    $display("replacement: %0d DROP_PARK_FULL, %0d other", stim.early_park_full, stim.early_other);
     $display("FIGURE early_no_way_percent %0.2f", no_way_percent);
-    if (stim.early_total == 0) model.fail("replacement: no fragment arrived before its first fragment");
+    if (stim.early_total == 0) model.fail_verdict("replacement: no fragment arrived before its first fragment");
     else if (no_way_percent > 5.0)
-      model.fail($sformatf("replacement: %0.2f%% of the fragments that arrived before their first fragment were dropped with DROP_NO_WAY, above 5%%",
-                           no_way_percent));
-    $display("replacement: %0d datagrams sent in order for want of a way or park slots", stim.fallback_count - fallbacks);
+      model.fail_verdict($sformatf("replacement: %0.2f%% of the early fragments got DROP_NO_WAY, above 5%%",
+                                   no_way_percent));
+    $display("replacement: %0d datagrams sent in order for want of a way or park slots",
+             stim.fallback_count - fallbacks);
   endtask
 
   // Sets 100 to 103 and 110 to 113 are left alone by the case files.
