@@ -1,28 +1,31 @@
 Integration notes
 =================
 
-``fpr_top`` is delivered as one hard block, 272.106 x 288.36 um in top run 18, with four copies of the hardened slice
+``fpr_top`` is delivered as one hard block, 272.106 x 297.0 um in top run 20, with four copies of the hardened slice
 and the four rule-table macros inside it. Headers enter on the west edge and leave on the east edge. The register
 port, the test pins, the clocks and the resets enter on the south edge, in the channel between the two south slices.
 Every port, field and register is specified in :doc:`interface`. These notes cover what chip integration must connect
 and provide, and what the hand-off views contain.
 
-The design is not signed off. Run 18 (release 1.1) is one clean rebuild by ``make signoff``. In it the slice's
-sign-off runs fail or stay open on its mutant score alone. The top passes every check but ``electrical``, on which
-five pins stand over the slew limit at SS, with its ``levels`` check open on the slice's result. Every one of the
-project's own checks passes but the clock levels, where one slice's registers stand 15.4 ps ahead of the top's
-against 15 ps. The misses are listed under `Open items`_. The views described here were written by ``make handoff``
-from top run 18 and slice run 18 (``runs/run18.rst``), and ``make handoff-check`` read all 24 of them back. Figures that rest on the macros'
-typical-only views are estimates, and are marked so.
+The design is not signed off. Run 20 (release 1.2) is one clean rebuild by ``make signoff``, whose sign-off runs and
+own checks were run a second time on the same databases with the bench that follows the recent-way replacement rule.
+The slice's sign-off is SIGNOFF OPEN on its mutant score and on 12 pins over the slew limit at SS. The top's
+sign-off is SIGNOFF OPEN on its ``clocks`` check and on its ``levels`` check, which is held open by the slice's
+result. In ``clocks``, five port registers on one delay-chain leaf stand up to 78.7 ps after the port registers' mean
+at SS, against a skew limit of 58.8 ps, and their clock pins see 90.8 ps of slew at TT against 60 ps. The top's
+``electrical`` check passes. Every one of the project's own checks passes, the clock levels included. The misses are
+listed under `Open items`_. The views described here were written by ``make handoff`` from top run 20 and slice run
+20, recorded in *Run 20: the recent-way replacement rule*, and ``make handoff-check`` read all 24 of them back
+(``HANDOFF CHECK PASS``). Figures that rest on the macros' typical-only views are estimates, and are marked so.
 
 Ports
 -----
 
-The pin positions of top run 18 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
+The pin positions of top run 20 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
 the pin centres. Budgets are the time left outside the block and count from the mean clock arrival at the block's
 port registers. The block is timed with a BUFx2 driving each input and 5 fF on each output, and minimum delays are
-0 ps. In the sign-off of top run 18 the inputs meet hold when they change at the clock edge, and the outputs change
-no earlier than that edge (output hold +39.5 ps at FF).
+0 ps. In the sign-off of top run 20 the inputs meet hold when they change at the clock edge, and the outputs change
+no earlier than that edge (output hold +40.2 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -36,19 +39,19 @@ no earlier than that edge (output hold +39.5 ps at FF).
    * - ingress, pipe P = 0 to 3
      - ``ingP_valid``, ``ingP_hdr[191:0]`` in, ``ingP_ready`` out
      - 776
-     - west, y 120.6 to 178.1 um, M4 and M6
+     - west, y 114.5 to 182.5 um, M4 and M6
      - ``clk_core``
      - inputs arrive at most 530 ps after the clock, ``ingP_ready`` leaves 470 ps
    * - egress, pipe P
      - ``egrP_valid``, ``egrP_hdr[191:0]`` out, ``egrP_ready`` in
      - 776
-     - east, y 113.3 to 167.7 um, M4 and M6
+     - east, y 114.5 to 182.5 um, M4 and M6
      - ``clk_core``
      - outputs leave 470 ps, ``egrP_ready`` arrives at most 530 ps after the clock
    * - register port
      - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]`` in, ``reg_ack``, ``reg_rdata[31:0]`` out
      - 83
-     - south, x 130.6 to 139.2 um, M3
+     - south, x 130.6 to 141.0 um, M3 and M5
      - ``clk_reg``
      - 5 ns each way
    * - clocks and resets
@@ -60,7 +63,7 @@ no earlier than that edge (output hold +39.5 ps at FF).
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in[23:0]`` in, ``scan_out[23:0]`` out
      - 50
-     - south, x 130.6 to 141.4 um, M3 and M5
+     - south, x 130.7 to 141.4 um, M3 and M5
      - ``clk_core``, bit 23 ``clk_reg``
      - in functional mode ``scan_in`` 530 ps and ``scan_out`` 470 ps, bit 23 5 ns each way
 
@@ -95,9 +98,9 @@ Clocks
 The block's clock tree is built and balanced inside it. The chip delivers each clock to its pin and must place the
 logic that faces the block's ports in step with the block's port registers, which are clocked at the mean
 insertion delay below. The top's figures are the mean, earliest and latest arrival at its own registers from the clock
-pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 18). The
+pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 20). The
 slice's figure is the mean arrival at its registers from its own clock pin, written with its views from its final
-database and extracted parasitics (slice run 18), and comes on top of the top's tree up to the slice's pin.
+database and extracted parasitics (slice run 20), and comes on top of the top's tree up to the slice's pin.
 
 .. list-table::
    :header-rows: 1
@@ -107,31 +110,31 @@ database and extracted parasitics (slice run 18), and comes on top of the top's 
      - TT
      - FF
    * - ``clk_core``, top registers (mean, earliest to latest)
-     - 388.1 ps (238.2 to 425.1)
-     - 292.2 ps (178.8 to 338.6)
-     - 239.7 ps (145.4 to 294.9)
+     - 379.6 ps (274.1 to 460.1)
+     - 284.6 ps (205.0 to 342.2)
+     - 231.1 ps (165.9 to 274.9)
    * - ``clk_reg``, top registers (mean, earliest to latest)
-     - 127.6 ps (116.3 to 134.2)
-     - 94.9 ps (87.0 to 100.2)
-     - 76.4 ps (70.5 to 81.0)
+     - 125.8 ps (116.0 to 130.1)
+     - 93.4 ps (86.9 to 96.8)
+     - 75.0 ps (70.4 to 78.1)
    * - ``clk_core``, slice registers from the slice's pin (mean)
-     - 217.7 ps
-     - 165.3 ps
-     - 135.7 ps
+     - 218.4 ps
+     - 165.5 ps
+     - 135.5 ps
 
-Run 17's figures were 622.0, 463.2 and 373.5 ps for the top's ``clk_core`` registers and 327.1, 243.5 and 195.9 ps
+Run 18's figures were 388.1, 292.2 and 239.7 ps for the top's ``clk_core`` registers and 217.7, 165.3 and 135.7 ps
 for the slice's. At the tree stage (placement parasitics, SS) the means of the top's 74 gated groups, which hold
-11,575 of its registers, spread from 384.6 to 431.0 ps.
+11,575 of its registers, spread from 388.8 to 433.5 ps.
 
-Top run 18's tree is built with the slices' clock pins off the port's net; they are put back on it, each through a
-BUFx12 at the pin (the views time the pin with a sharp edge, and its load is 12.8 fF), with a delay chain ahead of
-it that aims the slice's registers 8 ps ahead of the mean of the top's ``clk_core`` registers, taking the slice's
-insertion from its views, and is trimmed on the legalized placement. ``scripts/clock_levels`` on run 18 reads the
-top's registers at 400.0 ps at SS and 245.4 ps at FF, and the slices' registers 11.1 to 15.4 ps earlier at SS and
-5.1 to 7.3 ps earlier at FF; ``u_slice3`` at SS is 0.4 ps over the 15 ps bound, an open item. In the top the slices'
-registers stand 215.0 to 215.3 ps at SS and 131.0 to 131.1 ps at FF after their clock pin, against the 217.7 ps and
-135.7 ps of the views. The Liberty views carry the top's side of the slices' offset in their arcs. The script's
-arrivals carry the environment's 5% late derate, and the insertion figures above and sign-off's own do not.
+Top run 20's tree is built with the slices' clock pins off the port's net. They are put back on it, each through a
+BUFx12 at the pin (the views time the pin with a sharp edge, and its load is 17.0 fF at SS), with a delay chain ahead
+of it that aims the slice's registers 5 ps after the mean of the top's ``clk_core`` registers, taking the slice's
+insertion from its views, and is trimmed on the legalized placement. ``scripts/clock_levels`` on run 20 reads the
+top's registers at 390.6 ps at SS and 236.2 ps at FF. The slices' registers stand between 1.9 ps ahead of them and
+7.3 ps after them at SS, and 5.5 to 6.7 ps after them at FF, within the 15 ps bound. In the top the slices' registers
+stand 215.8 to 216.0 ps at SS and 131.0 to 131.1 ps at FF after their clock pin, against the 218.4 ps and 135.5 ps of
+the views. The Liberty views carry the top's side of the slices' offset in their arcs. The script's arrivals carry
+the environment's 5% late derate, and the insertion figures above and sign-off's own do not.
 
 Resets
 ------
@@ -181,7 +184,7 @@ Scan
 ----
 
 The block has 24 full-scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chain lengths and polarities are
-those that ``scripts/scan_shift`` traced and shifted through on top run 18 with slice run 18, every chain returning
+those that ``scripts/scan_shift`` traced and shifted through on top run 20 with slice run 20, every chain returning
 after its length.
 
 .. list-table::
@@ -192,11 +195,16 @@ after its length.
      - clock
      - flops
      - polarity out
-   * - 4s + c (s = 0 to 3, c = 0 to 3)
+   * - 4s + c (s = 0 to 3, c = 0 to 2)
      - chain c of slice s, wired straight to the slice's own scan ports
      - ``clk_core``
-     - 1,239 each
+     - 1,307 each
      - inverted
+   * - 4s + 3 (s = 0 to 3)
+     - chain 3 of slice s, wired straight to the slice's own scan ports
+     - ``clk_core``
+     - 1,304 each
+     - true
    * - 16 to 21
      - the top's ``clk_core`` chains
      - ``clk_core``
@@ -224,14 +232,14 @@ Power
 -----
 
 The supplies are VDD and VSS. Their pins are the block's M9 straps, 37 for each net, 2.0 um wide and running from
-y = 2.151 to 286.209 um in top run 18. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
+y = 2.151 to 294.849 um in top run 20. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
 x = 4.16 um, and each net repeats every 7.2 um. M8 carries the block's own straps, at the same width and pitch,
 across the slices' M7 supply pins and under the M9 pins.
 
 The block's IR figures assume the chip's flip-chip bumps, one for each rail on a 100 um grid with VSS 50 um right of
-and above VDD, centred on the die. On the die of top run 18 the VDD bumps are centred at x = 11.05, 111.05 and
-211.05 um and y = 19.18, 119.18 and 219.18 um, and the VSS bumps at x = 61.05, 161.05 and 261.05 um and y = 69.18,
-169.18 and 269.18 um. Each bump lands on a 30 um square pad, which feeds every M9 strap of its own net under it along
+and above VDD, centred on the die. On the die of top run 20 the VDD bumps are centred at x = 11.05, 111.05 and
+211.05 um and y = 23.50, 123.50 and 223.50 um, and the VSS bumps at x = 61.05, 161.05 and 261.05 um and y = 73.50,
+173.50 and 273.50 um. Each bump lands on a 30 um square pad, which feeds every M9 strap of its own net under it along
 the pad's height. ``scripts/bump_sources`` writes these feed points (a point every 1.6 um along each strap, 594 for
 VDD and 702 for VSS) into ``signoff/fpr_top.toml`` from the floorplan's M9 straps, and ``fpr_top.bumps.csv`` lists
 them; ``make bump-sources-check`` fails when the file's points are not those of the top's floorplan. They must be
@@ -241,10 +249,10 @@ elsewhere on the block.
 Static IR drop is within 3% per rail in total. Because the drops of the two levels add, the slice gets 1% (from its
 M7 pins to its cells) and the top 2% (from the bumps to the slices' pins and its own cells). The drop in the package
 and the bumps comes on top. The figures below are from sign-off's IR check in the whole sign-off run of each level
-(top run 18 and slice run 18 at their final databases), which the power view copies. The slice's abstract draws each
-supply pin in pieces of about 10 um, so the top's solver spreads a slice's current over its height. The figures rest
-on the macros' typical-only views and are estimates. Their sum, taken from the unrounded reports, is 1.68% for VDD
-and 2.29% for VSS against 3%, which is an upper bound, because the two levels' worst points lie apart.
+(top run 20 and slice run 20 at their final databases), which the power view copies. The slice's abstract draws each
+supply pin in pieces of about 11 um, so the top's solver spreads a slice's current over its height. The figures rest
+on the macros' typical-only views and are estimates. Their sum, taken from the unrounded reports, is 1.73% for VDD
+and 1.69% for VSS against 3%, which is an upper bound, because the two levels' worst points lie apart.
 
 .. list-table::
    :header-rows: 1
@@ -254,19 +262,19 @@ and 2.29% for VSS against 3%, which is an upper bound, because the two levels' w
      - VDD
      - VSS
      - worst at
-   * - slice (run 18)
+   * - slice (run 20)
      - 1%
+     - 0.40%
      - 0.39%
-     - 0.45%
-     - a table macro's pin at (72.17, 19.10) um (VDD) and ``macro_clock_leaf_5`` at (66.42, 34.02) um (VSS), in the
+     - ``macro_clock_leaf_7`` at (91.15, 34.29) um (VDD) and a table macro's pin at (55.80, 18.72) um (VSS), in the
        slice's coordinates
-   * - top (run 18)
+   * - top (run 20)
      - 2%
+     - 1.33%
      - 1.30%
-     - 1.84%
-     - ``clkbuf_0__40682_`` at (32.13, 156.87) um (VDD) and ``clkbuf_4_0__f__40650_`` at (101.52, 111.24) um (VSS)
+     - ``clkbuf_0__40679_`` at (32.13, 157.95) um (VDD) and ``wire6532`` at (102.33, 115.56) um (VSS)
 
-The block's power below is taken at TT with extracted parasitics on the final netlists of top run 18 and slice run 18,
+The block's power below is taken at TT with extracted parasitics on the final netlists of top run 20 and slice run 20,
 which ``make handoff`` simulated twice. ``scripts/power_ratio`` takes the bench's activity in functional mode, and
 ``scripts/shift_power`` shifts random data through all 24 chains at 10 ns on both clocks, with ``scan_en`` and
 ``test_mode`` at 1 and the resets inactive, and checks that every chain returns its data after its length. The shift
@@ -280,18 +288,18 @@ power. The macros' figures rest on their typical-only views and are estimates.
      - standard cells
      - macros (estimate)
    * - functional, full load (bench workload, 10,000 cycles)
-     - 54.38 mW
-     - 165.48 mW
+     - 56.62 mW
+     - 166.21 mW
    * - functional, idle (no fragments, sweep at its minimum rate, 65,535 cycles)
-     - 4.18 mW
+     - 4.01 mW
      - 14.32 mW
    * - scan shift (random data, 1,000 cycles at 10 ns)
-     - 14.88 mW
+     - 15.22 mW
      - 24.56 mW
 
-The idle-to-full ratio of the standard cells is 7.69% against the specification's 15%, and the slice's own ratio is
-2.60% (0.193 against 7.397 mW, run 18). Sign-off's own power check reads 378.49 mW for the block at TT on the same
-workload, in which each slice counts with the 82.99 mW of its own sign-off run (75.70 mW of it macros). Both checks
+The idle-to-full ratio of the standard cells is 7.08% against the specification's 15%, and the slice's own ratio is
+2.44% (0.190 against 7.792 mW, run 20). Sign-off's own power check reads 383.16 mW for the block at TT on the same
+workload, in which each slice counts with the 84.12 mW of its own sign-off run (76.21 mW of it macros). Both checks
 take the macros' power from their typical-only views, so these figures are estimates too.
 
 Physical integration
@@ -317,8 +325,8 @@ reaches its signal pins at the edges on M3 to M6.
 
 Inside the block, the rows start 2.16 um inside the die edge on every side and are cut 1.0 um around every slice and
 rule table, so no standard cell stands closer. The block asks for no keep-out outside its outline, and none was
-analysed. The slices (127.926 x 108.0 um, slice run 18) stand in a 2x2 around a 68.04 um spine, the west and east
-pairs 11.916 um apart (top run 18).
+analysed. The slices (127.926 x 112.32 um, slice run 20) stand in a 2x2 around a 68.04 um spine, the west and east
+pairs 11.916 um apart (top run 20).
 
 .. list-table::
    :header-rows: 1
@@ -337,15 +345,15 @@ pairs 11.916 um apart (top run 18).
      - MY
    * - ``u_slice2``
      - ``fpr_slice``
-     - (2.160, 178.200)
+     - (2.160, 182.520)
      - MX
    * - ``u_slice3``
      - ``fpr_slice``
-     - (142.002, 178.200)
+     - (142.002, 182.520)
      - R180
    * - rule tables of pipes 0 to 3
      - ``fakeram7_256x32``
-     - x 22.194, 38.556, 54.918 and 71.280, y 123.168
+     - x 22.194, 38.556, 54.918 and 71.280, y 127.488
      - MY, R0, MY, R0
 
 Hand-off views
@@ -356,9 +364,10 @@ Hand-off views
 ``signoff run signoff/LEVEL.toml --only power,ir``), whose figures the power view takes. ``make handoff-check`` reads
 every view back with the tools that an integrator would use and fails on any view that is missing or unreadable.
 Beyond reading them, it compares the pins of the abstract, the Liberty views and the pin table, and the slice and
-macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 18 and
-slice run 18 the views took 1,580 s, 365 s of it the bench activity and 753 s the shift activity for the power
-figures.
+macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 20 and
+slice run 20 the views took 3,353 s, 1,636 s of it the bench activity and 1,041 s the shift activity for the power
+figures, both run beside the sign-off runs of the same databases. The first ``make handoff`` stopped before the power
+view, because the top's sign-off report was not yet written, and a second one wrote the rest.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +415,7 @@ figures.
 The Liberty views carry the block's internal and switching power at the bench workload's full load as internal energy
 on ``clk_core``, half on each edge, so a reader gets it back at the clock's frequency. They also give the block's
 leakage and its supply pins (``pg_pin`` VDD and VSS at the corner's voltage). The figures come from a flat analysis
-of each corner with every slice annotated, on top run 18 and slice run 18, and include the macros' figures from
+of each corner with every slice annotated, on top run 20 and slice run 20, and include the macros' figures from
 their typical-only views, so they are estimates.
 
 .. list-table::
@@ -417,22 +426,22 @@ their typical-only views, so they are estimates.
      - internal and switching power at 850 MHz
      - leakage
    * - SS
-     - 240.4 pJ
-     - 204.5 mW
-     - 7.66 mW
+     - 243.4 pJ
+     - 207.0 mW
+     - 7.70 mW
    * - TT
-     - 252.1 pJ
-     - 214.4 mW
+     - 255.6 pJ
+     - 217.4 mW
      - 5.45 mW
    * - FF
-     - 272.1 pJ
-     - 231.4 mW
+     - 276.4 pJ
+     - 235.0 mW
      - 5.32 mW
 
 Open items
 ----------
 
-The design's misses are listed in ``signoff/pending``, with their causes in ``runs/run18.rst``.
+The design's misses are listed in ``signoff/pending``, with their causes in *Run 20: the recent-way replacement rule*.
 
 .. list-table::
    :header-rows: 1
@@ -441,30 +450,37 @@ The design's misses are listed in ``signoff/pending``, with their causes in ``ru
      - figure
      - from
    * - slice mutants
-     - 24 of 30 caught against 26, after three attempts at better tests, which also holds the top's ``levels`` check
-       open
-     - slice run 18, sign-off
-   * - slew at the top
-     - 5 pins over 320 ps at SS (up to 343.4 ps), 1 at TT and FF: one scan-input wire of 223 um and four clock gates'
-       clock pins on one level-1 net of the top's tree
-     - top run 18, sign-off ``electrical``
-   * - clock levels
-     - ``u_slice3``'s registers 15.4 ps ahead of the top's mean at SS against 15 ps (the other slices 11.1 to 14.8 ps
-       ahead; at FF 5.1 to 7.3 ps)
-     - top run 18, ``scripts/clock_levels``
+     - 25 of 30 caught against 26, after three attempts at better tests on the RTL before the recent-way bits
+     - slice run 20, sign-off
+   * - slew at the slice
+     - 12 pins over 320 ps at SS in both modes (up to 329.7 ps), all on the enable net of the clock gate of
+       ``u_puq.entry_data[0]``, one AND3x1 driving the gate, its six copies and five logic inputs
+     - slice run 20, sign-off ``electrical``
+   * - slice's own result at the top
+     - the two slice items above hold the top's ``levels`` check open
+     - top run 20, sign-off ``levels``
+   * - port skew at the top
+     - 78.7 ps at SS against 58.8 ps, 5 of 1,278 port registers over, all on the leaf that the last BUFx2 of one
+       port-register delay chain drives at (87.2, 150.8) um, with registers up to 23 um away
+     - top run 20, sign-off ``clocks``
+   * - clock slew at the top
+     - 90.8 ps at TT against 60 ps in both modes, at the clock pins of the same five registers
+     - top run 20, sign-off ``clocks``
 
-Setup and hold pass at the top in run 18, with a setup slack of 15.3 ps at SS (the input ``ing3_hdr[121]`` into its
-first ingress register) and a hold slack of 9.8 ps at FF, and flat timing across both levels passes in both modes at SS
-and FF (setup +23.3 ps, hold +9.8 ps). Port skew at the top's 1,277 port registers is 46.9 ps at FF, 36.8 ps at TT and
-24.1 ps at SS against 58.8 ps. The ECO stage, in the route stage's session, added 57 hold buffers and routed them with
-0 router markers. Top run 18 was built and timed against the views of slice run 18, which were written from the
-slice's final database with its extracted parasitics.
+Setup and hold pass at the top in run 20, with a setup slack of 15.7 ps at SS (from the slice output
+``u_slice2/res_valid`` into ``g_egress[3].u_egress.in_result[152]``) and a hold slack of 9.7 ps at FF. Flat timing
+across both levels passes in both modes at SS and FF (setup +16.0 ps, hold +4.5 ps). Port skew at the top's 1,278
+port registers is 56.2 ps at TT and 42.8 ps at FF against 58.8 ps, and the 78.7 ps at SS is listed above. The ECO
+stage, in the route stage's session, buffered two nets for slew, added 82 hold buffers and routed them with 0 router
+markers. Top run 20 was built and timed against the views of slice run 20, which were written from the slice's final
+database with its extracted parasitics.
 
-These physical checks pass on run 18:
+These physical checks pass on run 20:
 
 - the top routes with no router marker, and DRC and LVS are clean at both levels (the DRC deck ran on the windows
   that sign-off drew)
 - static IR drop is within its share at both levels (estimates)
-- no pin of the slice is over its slew, capacitance or fanout limit, no port meets logic without a buffer, and the
-  top's clock slew is 52.2 ps at TT against 60 ps; the top's five pins over the slew limit are listed above
-- the slice's utilization is 51.84% against its window of 51% to 52%
+- no pin of the top is over its slew or capacitance limit, no pin of the slice is over its capacitance limit, and no
+  port at either level meets logic without a buffer
+- the slice's clock slew is 47.1 ps at TT against 60 ps, and the top's five clock pins over that limit are listed above
+- the slice's utilization is 51.35% against its window of 51% to 52%
