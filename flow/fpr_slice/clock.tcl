@@ -7,6 +7,25 @@ set macro_clocks [detach_macro_clocks $macros]
 # builder leaves the gates' outputs alone (flow/lib/clock.tcl, clone_group_gates)
 set gate_outputs [clone_group_gates [list $root_gate] $clock_cluster_size $clock_gate_master \
   $clock_cluster_diameter_um $clock_gate_enable_buffer]
+# GATE ENABLES
+# The copies multiply and spread the loads of each gate's enable and test enable, which placement's
+# repair saw with one gate: run 20's enable of u_puq.entry_data[0]'s gate, one AND3x1 driving the gate,
+# its six copies and five logic inputs, read 316.8 ps at SS here and 329.7 ps routed, over the 320 ps
+# limit. Every net that a clock gate's enable pins load is repaired for slew once the copies stand
+# (flow/lib/util.tcl, repair_net_slew); the ECO repairs again on the routed extraction.
+estimate_parasitics -placement
+set enable_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    foreach pin {ENA SE} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL" && $net ni $enable_nets} {
+        lappend enable_nets $net
+      }
+    }
+  }
+}
+repair_net_slew $tree_max_slew_ps $tree_slew_margin_pct $tree_slew_buffer 0 $enable_nets tree_slew
 detailed_placement
 estimate_parasitics -placement
 set_cts_config -skip_nets [lmap net $gate_outputs {$net getName}]

@@ -82,12 +82,19 @@ set setup_margin_ps 10
 set hold_margin_ps 16                   ;# a flat run reads hold inside the block 4 to 6 ps worse than alone
 set shift_hold_margin_ps 10             ;# 3,352 of 5,532 hold cells at 16 ps ended on SI pins
 set hold_buffer_percent 40              ;# the tree skew between gated and free branches costs hold buffers
+set tree_max_slew_ps 320                ;# Liberty's max_transition on the cells' inputs, which sign-off's electrical check reads
+set tree_slew_margin_pct 15             ;# on the clock gates' enable nets once the copies stand; run 20's worst read 316.8 ps here and 329.7 ps routed
+set tree_slew_buffer BUFx6f_ASAP7_75t_L
 
 # ROUTING AND FILL
 set route_threads 8
 set eco_hold_margin_ps 5
 set eco_setup_margin_ps 0
 set eco_access_rounds 2                 ;# routes after DRT-1231 before every signal wire is routed again
+set eco_max_slew_ps 320                 ;# as tree_max_slew_ps
+set eco_slew_margin_pct 10              ;# room for the ECO's own detailed route
+set eco_slew_buffer BUFx6f_ASAP7_75t_L
+set eco_slew_min_span_um 20             ;# only nets this long are timed for the repair
 set routing_adjustment 0.25
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

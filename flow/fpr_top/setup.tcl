@@ -96,6 +96,8 @@ set clock_block_fast_buffer BUFx2_ASAP7_75t_SL  ;# trim: run 15's whole BUFx2 st
 set clock_block_trim_tolerance_ps 3     ;# the trial's swaps moved a slice by 3.3 to 4.2 ps each
 set port_register_window_ps 25         ;# run 10's earliest port registers were 69 ps before the mean at SS, against 58.8 ps
 set port_register_target_ps 5
+set port_register_cluster_size 6        ;# a delay chain for each cluster of early port registers on a leaf, its last BUFx2 at their centre
+set port_register_cluster_span_um 10    ;# run 20's one chain for a leaf's five early registers, up to 23 um from its last stage, left them 55 to 59 ps late at the tree stage
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set clock_block_driver BUFx12_ASAP7_75t_L  ;# run 12's last BUFx2 gave the slice pins 80 ps of slew at SS, and the slices ran 17 ps later than their views
 set test_controls {scan_en test_mode}

@@ -733,15 +733,23 @@ proc early_port_groups {registers mean window_ps} {
   return $groups
 }
 
-# Registers on port paths whose clock arrives more than window_ps before the mean get delay buffers,
-# one chain for the early registers of each leaf net, up to target_ps before the mean. Their window
-# counts from the mean of every register, as the port budgets do.
-proc balance_port_registers {clock excluded_ports window_ps target_ps delay_master} {
+# Registers on port paths whose clock arrives more than window_ps before the mean get delay buffers
+# up to target_ps before the mean. The early registers of each leaf net are split into clusters of at
+# most cluster_size registers within cluster_span_um (half-perimeter, split_cluster below), and each
+# cluster gets a chain of its own, placed at its centre, whose length counts from its own earliest
+# register. A chain's last stage so drives only registers beside it: run 20's top hung five registers
+# up to 23 um from one chain's last BUFx2, which left them 55 to 59 ps late at the tree stage (80 ps of
+# clock slew at SS) and 78.7 ps late at sign-off. A cluster that ends more than window_ps after the mean
+# loses its chain's last stage, a round at a time. Windows count from the mean of every register, as the
+# port budgets do.
+proc balance_port_registers {clock excluded_ports window_ps target_ps delay_master {cluster_size 6} {cluster_span_um 10}} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_master]
   set registers [port_registers $clock $excluded_ports]
   set mean [clock_mean_arrival_ps $clock]
   set step 15.0
   set added 0
+  set chains {}
   foreach pass {0 1 2} {
     set groups [early_port_groups $registers $mean $window_ps]
     puts [format "port registers: %d, pass %d, %d early by more than %.0f ps in %d leaf nets" \
@@ -750,31 +758,112 @@ proc balance_port_registers {clock excluded_ports window_ps target_ps delay_mast
       break
     }
     dict for {net_name members} $groups {
-      set earliest [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
-      set stages [expr {max(1, int(round(($mean - $target_ps - $earliest) / $step)))}]
-      lassign [[lindex $members 0 0] getAvgXY] ok x y
-      set net [$block findNet $net_name]
-      for {set stage 0} {$stage < $stages} {incr stage} {
-        set name "[string map {[ _ ] _ . _} $net_name]_port_delay_${pass}_$stage"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_master] $name]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        set net [new_clock_net $name]
-        [$buffer findITerm Y] connect $net
-        incr added
-      }
+      set by_inst {}
       foreach member $members {
-        set clock_input [lindex $member 0]
-        $clock_input disconnect
-        $clock_input connect $net
+        dict set by_inst [[lindex $member 0] getInst] $member
+      }
+      set number 0
+      foreach cluster [split_cluster [dict keys $by_inst] $cluster_size $cluster_span_um] {
+        set cluster_members [lmap inst $cluster {dict get $by_inst $inst}]
+        set earliest [tcl::mathfunc::min {*}[lmap member $cluster_members {lindex $member 1}]]
+        set stages [expr {max(1, int(round(($mean - $target_ps - $earliest) / $step)))}]
+        set x 0
+        set y 0
+        foreach inst $cluster {
+          lassign [$inst getLocation] ix iy
+          incr x $ix
+          incr y $iy
+        }
+        set x [expr {$x / [llength $cluster]}]
+        set y [expr {$y / [llength $cluster]}]
+        set net [$block findNet $net_name]
+        set buffers {}
+        for {set stage 0} {$stage < $stages} {incr stage} {
+          set name "[string map {[ _ ] _ . _} $net_name]_port_delay_${pass}_${number}_$stage"
+          set buffer [odb::dbInst_create $block $master $name]
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+          [$buffer findITerm A] connect $net
+          set net [new_clock_net $name]
+          [$buffer findITerm Y] connect $net
+          lappend buffers $buffer
+          incr added
+        }
+        foreach member $cluster_members {
+          set clock_input [lindex $member 0]
+          $clock_input disconnect
+          $clock_input connect $net
+        }
+        lappend chains $buffers
+        incr number
       }
     }
     estimate_parasitics -placement
     set mean [clock_mean_arrival_ps $clock]
   }
-  puts [format "port registers: %d delay buffers, mean %.1f ps" $added $mean]
-  return $added
+  # LATE CHAINS
+  # A chain's last stage is taken off only while it drives registers alone, not a later pass's chain
+  set removed 0
+  foreach round {0 1 2} {
+    set trimmed {}
+    set changed 0
+    foreach buffers $chains {
+      if {[llength $buffers] > 0} {
+        set last [lindex $buffers end]
+        set output_net [[$last findITerm Y] getNet]
+        set loads {}
+        set registers_only 1
+        foreach iterm [$output_net getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+            if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+              set registers_only 0
+            }
+          }
+        }
+        set latest [expr {$mean - 2 * $window_ps}]
+        foreach iterm $loads {
+          set arrival [arrival_ps [iterm_pin $iterm]]
+          if {$arrival ne ""} {
+            set latest [expr {max($latest, $arrival)}]
+          }
+        }
+        if {$registers_only && [llength $loads] > 0 && $latest - $mean > $window_ps} {
+          set input_net [[$last findITerm A] getNet]
+          foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input_net
+          }
+          odb::dbInst_destroy $last
+          odb::dbNet_destroy $output_net
+          set buffers [lrange $buffers 0 end-1]
+          incr removed
+          incr changed
+        }
+      }
+      lappend trimmed $buffers
+    }
+    set chains $trimmed
+    if {$changed == 0} {
+      break
+    }
+    estimate_parasitics -placement
+    set mean [clock_mean_arrival_ps $clock]
+  }
+  # Port registers' clock arrivals against the mean after the pass, for the stage's log
+  set early 0.0
+  set late 0.0
+  foreach clock_input $registers {
+    set arrival [arrival_ps [iterm_pin $clock_input]]
+    if {$arrival ne ""} {
+      set early [expr {max($early, $mean - $arrival)}]
+      set late [expr {max($late, $arrival - $mean)}]
+    }
+  }
+  puts [format "port registers: %d delay buffers in %d chains, %d last stages taken off late chains, mean %.1f ps,\
+    earliest %.1f ps before it, latest %.1f ps after it" [expr {$added - $removed}] [llength $chains] $removed $mean \
+    $early $late]
+  return [expr {$added - $removed}]
 }
 
 # GROUP GATES AT THEIR CLUSTERS

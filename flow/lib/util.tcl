@@ -309,3 +309,117 @@ proc buffer_logic_inputs {buffer} {
   }
   puts "input buffers: $count ports"
 }
+
+# SLEW REPAIR
+# Each net (of only_nets, or of the whole block) that spans min_span_um or more from its driver and has a
+# load whose slew is over limit_ps less margin_pct gets one buffer of buffer_cell ahead of those loads,
+# halfway along an L-shaped path from its driver to their centre, on the leg that keeps the buffer off
+# the hardened blocks where one does. Legalization afterwards takes it to a free site. Clock nets, nets
+# on ports and special nets are left alone. The buffers and their nets are named prefix_N and prefix_net_N.
+proc repair_net_slew {limit_ps margin_pct buffer_cell min_span_um {only_nets {}} {prefix slew}} {
+  set block [ord::get_db_block]
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] [micron [$box yMax]]]
+    }
+  }
+  set bound [expr {$limit_ps * (1.0 - $margin_pct / 100.0)}]
+  set repairs {}
+  foreach net [expr {[llength $only_nets] > 0 ? $only_nets : [$block getNets]}] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set span 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      set span [expr {max($span, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {[micron $span] < $min_span_um} {
+      continue
+    }
+    set over {}
+    foreach iterm $loads {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $bound} {
+        lappend over $iterm
+      }
+    }
+    if {[llength $over] > 0} {
+      lappend repairs [list $net $driver $over]
+    }
+  }
+  set index 0
+  foreach repair $repairs {
+    lassign $repair net driver over
+    lassign [$driver getAvgXY] ok x0 y0
+    set x0 [micron $x0]
+    set y0 [micron $y0]
+    set xs 0.0
+    set ys 0.0
+    set names {}
+    foreach iterm $over {
+      lassign [$iterm getAvgXY] ok x y
+      set xs [expr {$xs + [micron $x]}]
+      set ys [expr {$ys + [micron $y]}]
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set x1 [expr {$xs / [llength $over]}]
+    set y1 [expr {$ys / [llength $over]}]
+    set half [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 2.0}]
+    # Vertical leg first, then horizontal first; the first point off every block is taken
+    set points {}
+    foreach order {vertical horizontal} {
+      if {$order eq "vertical"} {
+        set leg [expr {abs($y1 - $y0)}]
+        if {$half <= $leg} {
+          lappend points [list $x0 [expr {$y0 + ($y1 > $y0 ? $half : -$half)}]]
+        } else {
+          lappend points [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($half - $leg)}] $y1]
+        }
+      } else {
+        set leg [expr {abs($x1 - $x0)}]
+        if {$half <= $leg} {
+          lappend points [list [expr {$x0 + ($x1 > $x0 ? $half : -$half)}] $y0]
+        } else {
+          lappend points [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($half - $leg)}]]
+        }
+      }
+    }
+    set location [lindex $points 0]
+    foreach point $points {
+      set inside 0
+      foreach box $blocks {
+        lassign $box bx0 by0 bx1 by1
+        if {[lindex $point 0] > $bx0 && [lindex $point 0] < $bx1 && [lindex $point 1] > $by0 && [lindex $point 1] < $by1} {
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        set location $point
+        break
+      }
+    }
+    insert_buffer -buffer_cell $buffer_cell -net [$net getName] -load_pins [get_pins $names] -location $location \
+      -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
+    puts [format "$prefix: slew repair on %s, %d loads, buffer at (%.2f, %.2f) um" [$net getName] [llength $over] \
+      {*}$location]
+    incr index
+  }
+  puts "$prefix: $index nets repaired for slew over [format %.0f $bound] ps"
+}

@@ -30,7 +30,7 @@ estimate_parasitics -placement
 # reorder and left six chain ends 85 to 92 ps early.
 if {[info exists port_register_window_ps]} {
   balance_port_registers $clock_port [concat $clock_pins $test_controls] $port_register_window_ps \
-    $port_register_target_ps $clock_delay_buffer
+    $port_register_target_ps $clock_delay_buffer $port_register_cluster_size $port_register_cluster_span_um
   estimate_parasitics -placement
 }
 
