@@ -79,10 +79,12 @@ environment's 5% late derate. Sign-off's own sink table leaves it out and reads 
 
 Closed: the specification (doc/plan.rst), the interface (doc/interface.rst), the design review table, both Murphi
 models, the RTL and its self-checking testbench (twelve runs), coverage (100% of lines and branches, in CI), and the
-RTL, frozen at 3c0c506 and changed once since, at 4f431d7, for the recent-way replacement rule (issue 28: the
+RTL, frozen at 3c0c506 and changed once since, at 4f431d7, for the recent-way replacement rule (the
 recent-way bits, the least recently used victim, the claim of a resolved victim by an early fragment, its bench
 check and cases, the protocol models, the review rows 17 to 21, and the slice's outline derived again for the bits).
-The interface and the integration notes carry issue 29's corrections. In run 20 the slice passes every check of its
+The interface and the integration notes describe the RTL of 4f431d7, including when a SWEEP_INTERVAL write takes
+effect, the epoch step, the register write values, when the counts move, rule access under contention, reset timing,
+`csr_ready`, the ignored request fields, the `clk_reg` frequency and back-pressure on every pipe. In run 20 the slice passes every check of its
 sign-off but its mutant score and `electrical`, with its utilization in the window. The top passes setup and hold in both modes at every corner, `electrical`, routing with no router marker, clean DRC, LVS and routing checks, static IR drop within 2% on both rails, and every check but `clocks` and `levels`. Flat timing across both
 levels passes in both modes at SS and FF. Scan shift through 24 and 4 chains, the four-state run, SLVT share, clock
 levels, channels, utilization, the idle-to-full power ratio, the latency on both final netlists, the top's IR feed points and the top's floorplan and scan rules pass. The ECO's targeted slew repair runs in the
