@@ -891,6 +891,28 @@ synthesized. Hold is reported once the clock tree exists.
      - 0
      - 8,800
      - 86.4%
+   * - 21
+     - slice
+     - 4f431d7, flow at c852d82
+     - GDS and views; the tree stage's enable-net slew repair (4 nets); sign-off at c4c414f: SIGNOFF OPEN, 26 passed, mutants (25 of 30) open, no pin over the slew limit; ``--record`` (figures written)
+     - +27.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,906
+     - 51.4%
+   * - 21
+     - top
+     - 4f431d7, flow at c852d82
+     - GDS; port-register chains by cluster (18 chains); ECO in the route stage's session (1 slew net, 17 hold buffers, 0 markers); sign-off at 94b990e: SIGNOFF OPEN, 27 passed, levels open; port skew 23.5 ps at SS, clock slew 33.8 ps at TT; ``--record`` (figures written); own checks pass
+     - +5.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 8,821
+     - 86.4%
 
 The top's utilization counts the four slices as macros over the whole core. Its slack is against the slice's views
 from run 2's placement, with ideal clocks, so it is an estimate until the views come from the routed slice.
@@ -932,6 +954,8 @@ Records
    run19_trials/README
    run20
    run20_trials/README
+   run21
+   run21_trials/README
 
 The pictures ``fpr_slice_place.png`` and ``fpr_top_place.png`` were drawn by an earlier ``scripts/picture.py`` from
 the DEF of runs 2 and 3 after placement. ``fpr_slice_run9_final.png`` and ``fpr_top_run10_final.png`` are drawn by

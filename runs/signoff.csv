@@ -31,16 +31,16 @@ fpr_top,bench_reverse_order_fragments_per_cycle,0.656
 fpr_top,bench_throughput_gfps,2.411
 fpr_top,bench_workload_end_ns,14681.8
 fpr_top,bench_workload_start_ns,2921.8
-fpr_top,cell_area_um2,8669.31
+fpr_top,cell_area_um2,8690.93
 fpr_top,core_area_um2,78375.6
 fpr_top,die_area_um2,80815.5
 fpr_top,excepted_endpoints,332
 fpr_top,exceptions,15
-fpr_top,hold_slack_ns,0.009702
+fpr_top,hold_slack_ns,0.008642
 fpr_top,max_delays_ns,11.176
 fpr_top,period_ns,1.176
-fpr_top,power_mw,383.158
-fpr_top,setup_slack_ns,0.015665
+fpr_top,power_mw,383.169
+fpr_top,setup_slack_ns,0.005533
 fpr_top,synth_cells,44878
 fpr_top,timed_endpoints,50758
-fpr_top,wire_length_um,552566
+fpr_top,wire_length_um,551499
