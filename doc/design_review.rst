@@ -151,7 +151,7 @@ plays every file in ``tests/cases/``, the models' counterexamples among them.
        routed slice near 53% in the old outline, against the 51% to 52% window.
      - moderate
      - The slice's core height is derived again from run 18's routed area and the bits' synthesized area, at 51.5%.
-     - run 20, ``scripts/utilization`` and sign-off ``goals``
+     - runs 20 and 21, ``scripts/utilization`` and sign-off ``goals``
    * - 21
      - After a reset from all ones, every way is live. Two probe datagrams that each send their first fragment and then
        their last take the two ways in turn as least recently used victims, so a walk that left the ways live shows

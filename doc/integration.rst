@@ -1,31 +1,30 @@
 Integration notes
 =================
 
-``fpr_top`` is delivered as one hard block, 272.106 x 297.0 um in top run 20, with four copies of the hardened slice
+``fpr_top`` is delivered as one hard block, 272.106 x 297.0 um in top run 21, with four copies of the hardened slice
 and the four rule-table macros inside it. Headers enter on the west edge and leave on the east edge. The register
 port, the test pins, the clocks and the resets enter on the south edge, in the channel between the two south slices.
 Every port, field and register is specified in :doc:`interface`. These notes cover what chip integration must connect
 and provide, and what the hand-off views contain.
 
-The design is not signed off. Run 20 (release 1.2) is one clean rebuild by ``make signoff``, whose sign-off runs and
-own checks were run a second time on the same databases with the bench that follows the recent-way replacement rule.
-The slice's sign-off is SIGNOFF OPEN on its mutant score and on 12 pins over the slew limit at SS. The top's
-sign-off is SIGNOFF OPEN on its ``clocks`` check and on its ``levels`` check, which is held open by the slice's
-result. In ``clocks``, five port registers on one delay-chain leaf stand up to 78.7 ps after the port registers' mean
-at SS, against a skew limit of 58.8 ps, and their clock pins see 90.8 ps of slew at TT against 60 ps. The top's
-``electrical`` check passes. Every one of the project's own checks passes, the clock levels included. The misses are
-listed under `Open items`_. The views described here were written by ``make handoff`` from top run 20 and slice run
-20, recorded in *Run 20: the recent-way replacement rule*, and ``make handoff-check`` read all 24 of them back
+The design is not signed off. Run 21 (release 1.3) is one clean rebuild by ``make signoff``, whose sign-off runs
+were run a second time on the same databases once the pending rows of run 20 that no longer matched a failing item
+were taken out. The slice's sign-off is SIGNOFF OPEN on its mutant score alone. The top's sign-off is SIGNOFF OPEN on
+its ``levels`` check alone, which is held open by the slice's result. Every other check of both levels passes, port
+skew (23.5 ps at SS against 58.8 ps), clock slew (33.8 ps at TT against 60 ps) and the 320 ps slew limit among them,
+and every one of the project's own checks passes. The misses are listed under `Open items`_. The views described here
+were written by ``make handoff`` from top run 21 and slice run 21, recorded in *Run 21: slew repair after the slice's
+gate copies, and port-register chains by cluster*, and ``make handoff-check`` read all 24 of them back
 (``HANDOFF CHECK PASS``). Figures that rest on the macros' typical-only views are estimates, and are marked so.
 
 Ports
 -----
 
-The pin positions of top run 20 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
+The pin positions of top run 21 are in ``fpr_top.pins.csv`` and the floorplan DEF, and the table gives the range of
 the pin centres. Budgets are the time left outside the block and count from the mean clock arrival at the block's
 port registers. The block is timed with a BUFx2 driving each input and 5 fF on each output, and minimum delays are
-0 ps. In the sign-off of top run 20 the inputs meet hold when they change at the clock edge, and the outputs change
-no earlier than that edge (output hold +40.2 ps at FF).
+0 ps. In the sign-off of top run 21 the inputs meet hold when they change at the clock edge, and the outputs change
+no earlier than that edge (output hold +44.8 ps at FF).
 
 .. list-table::
    :header-rows: 1
@@ -98,9 +97,9 @@ Clocks
 The block's clock tree is built and balanced inside it. The chip delivers each clock to its pin and must place the
 logic that faces the block's ports in step with the block's port registers, which are clocked at the mean
 insertion delay below. The top's figures are the mean, earliest and latest arrival at its own registers from the clock
-pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 20). The
+pin with an ideal input edge, written with the Liberty views (``fpr_top_CORNER.insertion.csv``, top run 21). The
 slice's figure is the mean arrival at its registers from its own clock pin, written with its views from its final
-database and extracted parasitics (slice run 20), and comes on top of the top's tree up to the slice's pin.
+database and extracted parasitics (slice run 21), and comes on top of the top's tree up to the slice's pin.
 
 .. list-table::
    :header-rows: 1
@@ -110,30 +109,29 @@ database and extracted parasitics (slice run 20), and comes on top of the top's 
      - TT
      - FF
    * - ``clk_core``, top registers (mean, earliest to latest)
-     - 379.6 ps (274.1 to 460.1)
-     - 284.6 ps (205.0 to 342.2)
-     - 231.1 ps (165.9 to 274.9)
+     - 388.4 ps (295.1 to 416.0)
+     - 291.7 ps (223.2 to 314.2)
+     - 237.2 ps (182.4 to 260.3)
    * - ``clk_reg``, top registers (mean, earliest to latest)
-     - 125.8 ps (116.0 to 130.1)
-     - 93.4 ps (86.9 to 96.8)
-     - 75.0 ps (70.4 to 78.1)
+     - 126.1 ps (116.1 to 128.8)
+     - 93.4 ps (86.9 to 95.5)
+     - 75.0 ps (70.4 to 76.8)
    * - ``clk_core``, slice registers from the slice's pin (mean)
-     - 218.4 ps
-     - 165.5 ps
-     - 135.5 ps
+     - 218.2 ps
+     - 165.3 ps
+     - 135.3 ps
 
-Run 18's figures were 388.1, 292.2 and 239.7 ps for the top's ``clk_core`` registers and 217.7, 165.3 and 135.7 ps
-for the slice's. At the tree stage (placement parasitics, SS) the means of the top's 74 gated groups, which hold
-11,575 of its registers, spread from 388.8 to 433.5 ps.
+Run 20's figures were 379.6, 284.6 and 231.1 ps for the top's ``clk_core`` registers (latest 460.1 ps at SS) and
+218.4, 165.5 and 135.5 ps for the slice's. At the tree stage (placement parasitics, SS) the means of the top's 74
+gated groups, which hold 11,575 of its registers, spread from 390.7 to 433.2 ps.
 
-Top run 20's tree is built with the slices' clock pins off the port's net. They are put back on it, each through a
+Top run 21's tree is built with the slices' clock pins off the port's net. They are put back on it, each through a
 BUFx12 at the pin (the views time the pin with a sharp edge, and its load is 17.0 fF at SS), with a delay chain ahead
 of it that aims the slice's registers 5 ps after the mean of the top's ``clk_core`` registers, taking the slice's
-insertion from its views, and is trimmed on the legalized placement. ``scripts/clock_levels`` on run 20 reads the
-top's registers at 390.6 ps at SS and 236.2 ps at FF. The slices' registers stand between 1.9 ps ahead of them and
-7.3 ps after them at SS, and 5.5 to 6.7 ps after them at FF, within the 15 ps bound. In the top the slices' registers
-stand 215.8 to 216.0 ps at SS and 131.0 to 131.1 ps at FF after their clock pin, against the 218.4 ps and 135.5 ps of
-the views. The Liberty views carry the top's side of the slices' offset in their arcs. The script's arrivals carry
+insertion from its views, and is trimmed on the legalized placement. ``scripts/clock_levels`` on run 21 reads the
+top's registers at 401.1 ps at SS and 243.0 ps at FF. The slices' registers stand 0.3 to 5.8 ps after them at SS,
+and 5.0 to 6.5 ps after them at FF, within the 15 ps bound. In the top the slices' registers stand 215.7 to 215.8 ps
+at SS and 130.9 ps at FF after their clock pin, against the 218.2 ps and 135.3 ps of the views. The Liberty views carry the top's side of the slices' offset in their arcs. The script's arrivals carry
 the environment's 5% late derate, and the insertion figures above and sign-off's own do not.
 
 Resets
@@ -184,7 +182,7 @@ Scan
 ----
 
 The block has 24 full-scan chains, each with its own ``scan_in`` and ``scan_out`` bit. Chain lengths and polarities are
-those that ``scripts/scan_shift`` traced and shifted through on top run 20 with slice run 20, every chain returning
+those that ``scripts/scan_shift`` traced and shifted through on top run 21 with slice run 21, every chain returning
 after its length.
 
 .. list-table::
@@ -232,12 +230,12 @@ Power
 -----
 
 The supplies are VDD and VSS. Their pins are the block's M9 straps, 37 for each net, 2.0 um wide and running from
-y = 2.151 to 294.849 um in top run 20. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
+y = 2.151 to 294.849 um in top run 21. The first VDD strap is centred at x = 7.76 um and the first VSS strap at
 x = 4.16 um, and each net repeats every 7.2 um. M8 carries the block's own straps, at the same width and pitch,
 across the slices' M7 supply pins and under the M9 pins.
 
 The block's IR figures assume the chip's flip-chip bumps, one for each rail on a 100 um grid with VSS 50 um right of
-and above VDD, centred on the die. On the die of top run 20 the VDD bumps are centred at x = 11.05, 111.05 and
+and above VDD, centred on the die. On the die of top run 21 the VDD bumps are centred at x = 11.05, 111.05 and
 211.05 um and y = 23.50, 123.50 and 223.50 um, and the VSS bumps at x = 61.05, 161.05 and 261.05 um and y = 73.50,
 173.50 and 273.50 um. Each bump lands on a 30 um square pad, which feeds every M9 strap of its own net under it along
 the pad's height. ``scripts/bump_sources`` writes these feed points (a point every 1.6 um along each strap, 594 for
@@ -249,9 +247,9 @@ elsewhere on the block.
 Static IR drop is within 3% per rail in total. Because the drops of the two levels add, the slice gets 1% (from its
 M7 pins to its cells) and the top 2% (from the bumps to the slices' pins and its own cells). The drop in the package
 and the bumps comes on top. The figures below are from sign-off's IR check in the whole sign-off run of each level
-(top run 20 and slice run 20 at their final databases), which the power view copies. The slice's abstract draws each
+(top run 21 and slice run 21 at their final databases), which the power view copies. The slice's abstract draws each
 supply pin in pieces of about 11 um, so the top's solver spreads a slice's current over its height. The figures rest
-on the macros' typical-only views and are estimates. Their sum, taken from the unrounded reports, is 1.73% for VDD
+on the macros' typical-only views and are estimates. Their sum, taken from the unrounded reports, is 1.78% for VDD
 and 1.69% for VSS against 3%, which is an upper bound, because the two levels' worst points lie apart.
 
 .. list-table::
@@ -262,19 +260,19 @@ and 1.69% for VSS against 3%, which is an upper bound, because the two levels' w
      - VDD
      - VSS
      - worst at
-   * - slice (run 20)
+   * - slice (run 21)
      - 1%
      - 0.40%
      - 0.39%
      - ``macro_clock_leaf_7`` at (91.15, 34.29) um (VDD) and a table macro's pin at (55.80, 18.72) um (VSS), in the
        slice's coordinates
-   * - top (run 20)
+   * - top (run 21)
      - 2%
-     - 1.33%
+     - 1.38%
      - 1.30%
-     - ``clkbuf_0__40679_`` at (32.13, 157.95) um (VDD) and ``wire6532`` at (102.33, 115.56) um (VSS)
+     - ``clkbuf_0__40672_`` at (48.49, 134.73) um (VDD) and ``clkbuf_0__40669_`` at (32.13, 134.46) um (VSS)
 
-The block's power below is taken at TT with extracted parasitics on the final netlists of top run 20 and slice run 20,
+The block's power below is taken at TT with extracted parasitics on the final netlists of top run 21 and slice run 21,
 which ``make handoff`` simulated twice. ``scripts/power_ratio`` takes the bench's activity in functional mode, and
 ``scripts/shift_power`` shifts random data through all 24 chains at 10 ns on both clocks, with ``scan_en`` and
 ``test_mode`` at 1 and the resets inactive, and checks that every chain returns its data after its length. The shift
@@ -298,7 +296,7 @@ power. The macros' figures rest on their typical-only views and are estimates.
      - 24.56 mW
 
 The idle-to-full ratio of the standard cells is 7.08% against the specification's 15%, and the slice's own ratio is
-2.44% (0.190 against 7.792 mW, run 20). Sign-off's own power check reads 383.16 mW for the block at TT on the same
+2.44% (0.190 against 7.792 mW, run 21). Sign-off's own power check reads 383.17 mW for the block at TT on the same
 workload, in which each slice counts with the 84.12 mW of its own sign-off run (76.21 mW of it macros). Both checks
 take the macros' power from their typical-only views, so these figures are estimates too.
 
@@ -325,8 +323,8 @@ reaches its signal pins at the edges on M3 to M6.
 
 Inside the block, the rows start 2.16 um inside the die edge on every side and are cut 1.0 um around every slice and
 rule table, so no standard cell stands closer. The block asks for no keep-out outside its outline, and none was
-analysed. The slices (127.926 x 112.32 um, slice run 20) stand in a 2x2 around a 68.04 um spine, the west and east
-pairs 11.916 um apart (top run 20).
+analysed. The slices (127.926 x 112.32 um, slice run 21) stand in a 2x2 around a 68.04 um spine, the west and east
+pairs 11.916 um apart (top run 21).
 
 .. list-table::
    :header-rows: 1
@@ -364,10 +362,10 @@ Hand-off views
 ``signoff run signoff/LEVEL.toml --only power,ir``), whose figures the power view takes. ``make handoff-check`` reads
 every view back with the tools that an integrator would use and fails on any view that is missing or unreadable.
 Beyond reading them, it compares the pins of the abstract, the Liberty views and the pin table, and the slice and
-macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 20 and
-slice run 20 the views took 3,353 s, 1,636 s of it the bench activity and 1,041 s the shift activity for the power
-figures, both run beside the sign-off runs of the same databases. The first ``make handoff`` stopped before the power
-view, because the top's sign-off report was not yet written, and a second one wrote the rest.
+macro instances of the GDS, the DEF and the netlists. It does not time or simulate the views. For top run 21 and
+slice run 21 the views took 2,115 s, 465 s of it the bench activity and 1,025 s the shift activity for the power
+figures. The first ``make handoff`` ran beside the top's second sign-off run and stopped before the power view,
+because that run had emptied the top's sign-off folder, and a second one, after it, wrote the rest.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +413,7 @@ view, because the top's sign-off report was not yet written, and a second one wr
 The Liberty views carry the block's internal and switching power at the bench workload's full load as internal energy
 on ``clk_core``, half on each edge, so a reader gets it back at the clock's frequency. They also give the block's
 leakage and its supply pins (``pg_pin`` VDD and VSS at the corner's voltage). The figures come from a flat analysis
-of each corner with every slice annotated, on top run 20 and slice run 20, and include the macros' figures from
+of each corner with every slice annotated, on top run 21 and slice run 21, and include the macros' figures from
 their typical-only views, so they are estimates.
 
 .. list-table::
@@ -428,20 +426,21 @@ their typical-only views, so they are estimates.
    * - SS
      - 243.4 pJ
      - 207.0 mW
-     - 7.70 mW
+     - 7.69 mW
    * - TT
-     - 255.6 pJ
+     - 255.7 pJ
      - 217.4 mW
      - 5.45 mW
    * - FF
      - 276.4 pJ
      - 235.0 mW
-     - 5.32 mW
+     - 5.33 mW
 
 Open items
 ----------
 
-The design's misses are listed in ``signoff/pending``, with their causes in *Run 20: the recent-way replacement rule*.
+The design's misses are listed in ``signoff/pending``, with their causes in *Run 21: slew repair after the slice's
+gate copies, and port-register chains by cluster*.
 
 .. list-table::
    :header-rows: 1
@@ -451,36 +450,25 @@ The design's misses are listed in ``signoff/pending``, with their causes in *Run
      - from
    * - slice mutants
      - 25 of 30 caught against 26, after three attempts at better tests on the RTL before the recent-way bits
-     - slice run 20, sign-off
-   * - slew at the slice
-     - 12 pins over 320 ps at SS in both modes (up to 329.7 ps), all on the enable net of the clock gate of
-       ``u_puq.entry_data[0]``, one AND3x1 driving the gate, its six copies and five logic inputs
-     - slice run 20, sign-off ``electrical``
+     - slice run 21, sign-off
    * - slice's own result at the top
-     - the two slice items above hold the top's ``levels`` check open
-     - top run 20, sign-off ``levels``
-   * - port skew at the top
-     - 78.7 ps at SS against 58.8 ps, 5 of 1,278 port registers over, all on the leaf that the last BUFx2 of one
-       port-register delay chain drives at (87.2, 150.8) um, with registers up to 23 um away
-     - top run 20, sign-off ``clocks``
-   * - clock slew at the top
-     - 90.8 ps at TT against 60 ps in both modes, at the clock pins of the same five registers
-     - top run 20, sign-off ``clocks``
+     - the slice's mutant score holds the top's ``levels`` check open
+     - top run 21, sign-off ``levels``
 
-Setup and hold pass at the top in run 20, with a setup slack of 15.7 ps at SS (from the slice output
-``u_slice2/res_valid`` into ``g_egress[3].u_egress.in_result[152]``) and a hold slack of 9.7 ps at FF. Flat timing
-across both levels passes in both modes at SS and FF (setup +16.0 ps, hold +4.5 ps). Port skew at the top's 1,278
-port registers is 56.2 ps at TT and 42.8 ps at FF against 58.8 ps, and the 78.7 ps at SS is listed above. The ECO
-stage, in the route stage's session, buffered two nets for slew, added 82 hold buffers and routed them with 0 router
-markers. Top run 20 was built and timed against the views of slice run 20, which were written from the slice's final
-database with its extracted parasitics.
+Setup and hold pass at the top in run 21, with a setup slack of 5.5 ps at SS (from the slice output
+``u_slice2/res_valid`` into ``u_return_xbar.u_crossbar.queue_data[735]``) and a hold slack of 8.6 ps at FF. Flat
+timing across both levels passes in both modes at SS and FF (setup +21.6 ps, hold +8.6 ps). Port skew at the top's
+1,277 port registers is 23.5 ps at SS, 16.8 ps at TT and 15.7 ps at FF against 58.8 ps. The ECO stage, in the route
+stage's session, buffered one net for slew, added 17 hold buffers and routed them with 0 router markers. Top run 21
+was built and timed against the views of slice run 21, which were written from the slice's final database with its
+extracted parasitics, one corner a session.
 
-These physical checks pass on run 20:
+These physical checks pass on run 21:
 
 - the top routes with no router marker, and DRC and LVS are clean at both levels (the DRC deck ran on the windows
   that sign-off drew)
 - static IR drop is within its share at both levels (estimates)
-- no pin of the top is over its slew or capacitance limit, no pin of the slice is over its capacitance limit, and no
-  port at either level meets logic without a buffer
-- the slice's clock slew is 47.1 ps at TT against 60 ps, and the top's five clock pins over that limit are listed above
+- no pin at either level is over its slew or capacitance limit (worst slew 286.8 ps in the slice, at a clock-gate
+  enable, and 244.6 ps in the top, at SS, against 320 ps), and no port at either level meets logic without a buffer
+- clock slew is 52.7 ps in the slice and 33.8 ps in the top at TT against 60 ps
 - the slice's utilization is 51.35% against its window of 51% to 52%

@@ -780,7 +780,7 @@ area, and derive the core height at 51.5%, the middle of the window, because 52%
    * - slice utilization of that routed area
      - 51.48%
 
-Run 20 measured the slice routed at 51.35% and the top at 272.106 x 297.0 um (80,815 um2), both inside the outline
+Runs 20 and 21 measured the slice routed at 51.35% and the top at 272.106 x 297.0 um (80,815 um2), both inside the outline
 goals, with channels of 11.916 um.
 
 Top size

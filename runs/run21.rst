@@ -150,6 +150,27 @@ The own checks of ``make signoff`` ran beside the top's first sign-off pass on t
 
 ``runs/signoff.csv`` holds the slice's figures of its second pass and the top's of its second pass.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN="run 21, both levels"`` and ``make handoff-check`` ran in the same clone on the final
+databases. The first pass ran beside the top's second sign-off run and stopped before the power view, since that run
+had emptied ``build/signoff/fpr_top``; a second pass after it wrote the shift activity and the power view. The steps
+took 2,115 s in all (bench activity 465 s, shift activity 1,025 s, each corner's timing and power model 167 to 192 s),
+and the read-back passed:
+
+.. code-block:: text
+
+   SHIFT POWER PASS: fpr_top at TT, 1000 shift cycles at 10 ns: standard cells 15.216 mW (internal 9.151, switching 5.791, leakage 0.274), macros 24.563 mW (estimate, typical-only SRAM views), 100.00% of pins annotated
+   [handoff] 23 views in build/handoff, listed in build/handoff/manifest.txt
+   insertion SS: clk_core 388.4 ps, clk_reg 126.1 ps
+   insertion TT: clk_core 291.7 ps, clk_reg 93.4 ps
+   insertion FF: clk_core 237.2 ps, clk_reg 75.0 ps
+   HANDOFF CHECK PASS: 24 views read back from build/handoff
+
+The Liberty views carry 243.4, 255.7 and 276.4 pJ a ``clk_core`` cycle at SS, TT and FF, and 7.69, 5.45 and 5.33 mW
+of leakage (estimates: the macros' views are typical only). The integration notes quote these views.
+
 Before and after
 ----------------
 
