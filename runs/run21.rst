@@ -156,7 +156,7 @@ Hand-off
 ``make handoff HANDOFF_RUN="run 21, both levels"`` and ``make handoff-check`` ran in the same clone on the final
 databases. The first pass ran beside the top's second sign-off run and stopped before the power view, since that run
 had emptied ``build/signoff/fpr_top``; a second pass after it wrote the shift activity and the power view. The steps
-took 2,115 s in all (bench activity 465 s, shift activity 1,025 s, each corner's timing and power model 167 to 192 s),
+took 2,115 s in all (bench activity 465 s, shift activity 1,025 s, each corner's timing and power model 172 to 192 s),
 and the read-back passed:
 
 .. code-block:: text
