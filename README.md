@@ -146,7 +146,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state check and its failing
 copy, the slice flow through placement with the floorplan and scan checks, the self-tests of the flat-timing,
 clock-level, utilization and hand-off checks, and `signoff run --early` on the placed slice and the synthesized top. On a
-clean clone of aa772ba with an empty HOME it took 9 minutes 41 s (16 passed), with no other run on the machine;
+clean clone of 0097fe8 with an empty HOME it took 11 minutes 43 s (16 passed), with no other run on the machine;
 the commits after it change documents only.
 
 Other targets: `make slice-final` and `make top-final` (to GDS), `make slice-views` and `make top-views`,
